@@ -131,6 +131,141 @@ foreach {pin root} $sram_clocks {
   incr index
 }
 
+# LINE BUFFER CROSSINGS
+# The line buffer blocks M1 to M4 from the north edge down, so a clock wire between its west side and the strip east
+# of it runs round its south end, while the placement estimate takes the straight line. The tree builder centres the
+# tree on the line buffer's west edge, and the strip's registers came some 60 ps late at FF on routed clock nets.
+# Each clock net with loads on the far side of the line buffer hands them to a twin of its driver (a buffer where the
+# driver is the port) below the line buffer, where every estimate from either side follows the real route. Branch
+# balancing below then sees the detour and allows for it.
+proc line_buffer_side {x y} {
+  global crossing_west crossing_east crossing_south
+  if {$y <= $crossing_south} {
+    return south
+  }
+  if {$x < $crossing_west} {
+    return west
+  }
+  if {$x > $crossing_east} {
+    return east
+  }
+  return under
+}
+
+proc pin_side {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [line_buffer_side $x $y]
+}
+
+# The tree builder leaves some buffers over the line buffer, so its side of each is known only once they are legal.
+detailed_placement
+
+set line_buffer ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $line_buffer_master} {
+    set line_buffer $inst
+  }
+}
+if {$line_buffer eq ""} {
+  error "no $line_buffer_master instance"
+}
+set halo [ord::microns_to_dbu $macro_halo]
+set line_box [$line_buffer getBBox]
+set crossing_west [expr {[$line_box xMin] - $halo}]
+set crossing_east [expr {[$line_box xMax] + $halo}]
+set crossing_south [expr {[$line_box yMin] - $halo}]
+set mouth_y [expr {$crossing_south - [ord::microns_to_dbu $crossing_depth]}]
+
+# The clock nets from the port down, through buffers, inverters and clock gates.
+set clock_port [$block findBTerm clk]
+set pending [list [$clock_port getNet]]
+set clock_nets {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend clock_nets $net
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$load getMTerm] getName] eq "CLK")} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+set crossing_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set twins 0
+set moved 0
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set bbox [[lindex [$clock_port getBPins] 0] getBBox]
+    set side [line_buffer_side [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+  } else {
+    set side [pin_side $driver]
+  }
+  if {$side ni {west east}} continue
+  set far [expr {$side eq "west" ? "east" : "west"}]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [pin_side $load] eq $far} {
+      lappend loads $load
+    }
+  }
+  if {![llength $loads]} continue
+  # Spread along the line buffer's south edge, since every point there serves equally.
+  set x [expr {$crossing_west + ($twins * [ord::microns_to_dbu 2.0]) % ($crossing_east - $crossing_west)}]
+  set movable [expr {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]}]
+  set near 0
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && $load ni $loads} {
+      incr near
+    }
+  }
+  if {$movable && !$near} {
+    # A driver whose loads are all on the far side moves below the line buffer itself.
+    [$driver getInst] setLocation $x $mouth_y
+    utl::info FLW 53 [format "%s: all %d loads on the %s side of the line buffer, driver moved below it" \
+      [$net getName] [llength $loads] $far]
+    incr twins
+    incr moved [llength $loads]
+    continue
+  }
+  set twin_net [odb::dbNet_create $block "clk_crossing_net_$twins"]
+  $twin_net setSigType CLOCK
+  if {$movable} {
+    set source [$driver getInst]
+    set twin [odb::dbInst_create $block [$source getMaster] "clk_crossing_$twins"]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+  } else {
+    set twin [odb::dbInst_create $block $crossing_buffer "clk_crossing_$twins"]
+    [$twin findITerm A] connect $net
+  }
+  $twin setLocation $x $mouth_y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm Y] connect $twin_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $twin_net
+  }
+  utl::info FLW 53 [format "%s: %d loads on the %s side of the line buffer moved to %s" [$net getName] \
+    [llength $loads] $far [$twin getName]]
+  incr twins
+  incr moved [llength $loads]
+}
+utl::info FLW 54 "$twins clock drivers below the line buffer take $moved loads across it"
+
 # BRANCH BALANCING
 # The tree builder balances the branches behind clock gates against the free tree only coarsely, and its leaves
 # spread over some 45 ps at SS. Every early gate, then every early leaf buffer and SRAM clock buffer, gets buffers in

@@ -38,10 +38,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL   ;# SLVT takes the tree from about 28
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set sram_clock_level 2                   ;# levels above the register leaves that feed an SRAM clock buffer
+set line_buffer_master fakeram_256x128   ;# clock nets across it get a driver below it
+set crossing_depth 1.08                  ;# um below the line buffer's halo for those drivers, half a row
 set gate_delay_buffer BUFx2_ASAP7_75t_SL
 set gate_delay_step 15                   ;# ps, delay of one such buffer in front of a clock gate at SS
 set setup_margin 20                      ;# ps
-set hold_margin 15                       ;# ps, the estimates against extraction and the 5 ps kept for flat timing
+set hold_margin 8                        ;# ps, the 5 ps kept for flat timing and 3 for the estimates; the ECO on
+                                         ;# extracted wires mends what is left. At 15, 5,393 hold buffers, 2,376 of them on shift links
 
 # ROUTING
 set layer_adjustment 0.25                ;# tracks held back on each layer, as the platform does
