@@ -31,11 +31,18 @@ xcheck-cases:
 cell-shares:
 	$(PYTHON) scripts/cell_shares.py $(CELL_SHARES_DB)
 
+# The bad block breaks both limits; one of its two hold buffers sits inside a module, and only with both counted is the
+# hold-buffer area over its limit.
 cell-shares-cases:
+	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/cell_shares.py tests/cases/cells_bad_shares.def --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
-		--lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef; then \
-		echo "cell_shares.py passed a block over both limits"; exit 1; \
-	else echo "cell_shares.py failed the block over both limits, as it must"; fi
+		--lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		> $(BUILD)/cell_shares_case.txt; then \
+		cat $(BUILD)/cell_shares_case.txt; echo "cell_shares.py passed a block over both limits"; exit 1; fi; \
+	cat $(BUILD)/cell_shares_case.txt; \
+	if grep -q '^FAIL  SLVT cells' $(BUILD)/cell_shares_case.txt && grep -q '^FAIL  hold-buffer area' $(BUILD)/cell_shares_case.txt; \
+	then echo "cell_shares.py failed the block over both limits, as it must"; \
+	else echo "cell_shares.py missed one of the two limits"; exit 1; fi
 
 # FLAT TIMING AND CLOCK TREE
 # Every run goes ahead after a failure, so that one pass shows all of them.

@@ -3,7 +3,8 @@ import argparse
 import os
 import sys
 
-# Hold repair (repair_timing -hold) names each buffer it inserts hold<number>.
+# Hold repair (repair_timing -hold) names each buffer it inserts hold<number>, after the module's path where the
+# buffer joins a module.
 HOLD_PREFIX = "hold"
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
 VERDICTS = {True: "PASS", False: "FAIL", None: "NOTE"}
@@ -71,7 +72,8 @@ def main():
         cell_area += area
         if master.getName().endswith("_SL"):
             slvt += 1
-        if instance.getName().startswith(HOLD_PREFIX):
+        # Buffers that repair puts inside a module carry the module's path ahead of their own name.
+        if instance.getName().rsplit("/", 1)[-1].startswith(HOLD_PREFIX):
             hold_buffers += 1
             hold_area += area
     if cells == 0 or core_area == 0:

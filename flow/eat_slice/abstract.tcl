@@ -7,9 +7,12 @@ source flow/common/parasitics.tcl
 set ::clock_tree_built [expr {$::env(STAGE) ne "5_place"}]
 read_constraints $::env(BUILD_DIR)/abstract.sdc
 
-# The routed slice is timed on its extracted wires, the placed one on estimates.
+# The routed slice is timed on its extracted wires, the globally routed one on its routes, and any earlier stage on
+# placement estimates.
 if {$::env(STAGE) eq "final"} {
   read_spef $::env(BUILD_DIR)/final.spef
+} elseif {$::env(STAGE) eq "8_groute"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

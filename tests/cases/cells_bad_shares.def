@@ -12,7 +12,7 @@ COMPONENTS 8 ;
     - u_inverter2 INVx1_ASAP7_75t_SL + PLACED ( 324 0 ) N ;
     - u_inverter3 INVx1_ASAP7_75t_SL + PLACED ( 486 0 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + PLACED ( 648 0 ) N ;
-    - hold2 BUFx2_ASAP7_75t_R + PLACED ( 918 0 ) N ;
+    - u_input/hold2 BUFx2_ASAP7_75t_R + PLACED ( 918 0 ) N ;
     - u_flop0 DFFHQNx1_ASAP7_75t_R + PLACED ( 0 270 ) FS ;
     - u_flop1 DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 270 ) FS ;
 END COMPONENTS
