@@ -16,6 +16,37 @@ set slice_width [ord::dbu_to_microns [[[ord::get_db] findMaster eat_slice] getWi
 buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -routability_driven -density $place_density
 
+# PORT BUFFERS
+# A west or east port's buffer goes to the spine's edge on the port's side, level with its pin, so that its wire crosses
+# the slice straight on M6. The placer had left some in mid-spine, and the router took their wires through the spine.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set spine_west [[[$block findInst u_slice0] getBBox] xMax]
+set spine_east [[[$block findInst u_slice1] getBBox] xMin]
+set edge_margin [ord::microns_to_dbu 1.0]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } else {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $port_buffer} continue
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$side eq "west" ? $spine_west + $edge_margin : $spine_east - $edge_margin - $width}]
+    $inst setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr moved
+  }
+}
+utl::info FLW 72 "$moved west and east port buffers moved to the spine's edges"
+
 # REPAIR
 # Repair leaves a net under case analysis alone, so scan_en is freed while its 23,000 pins get their buffers.
 estimate_parasitics -placement

@@ -36,8 +36,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # CLOCK TREE
 set trunk_step 100.0
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set tap_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_SL   ;# SLVT: the LVT H-tree took 317 ps to the taps at SS
+set tap_buffer BUFx12f_ASAP7_75t_SL
 set tap_offset 1.5             ;# tap buffers stand this far into the spine from the slice clock pins
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
