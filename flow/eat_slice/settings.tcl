@@ -55,4 +55,5 @@ set eco_setup_margin 5                   ;# ps, on extracted wires
 set slvt_target 24.5                     ;# percent of cells, below the 25% limit
 set vt_swap_slack 100                    ;# ps of setup slack that an SLVT cell needs to take its LVT twin
 set vt_swap_batch 400
+set eco_route_iterations 20             ;# both ECOs held one violation from about iteration 8 to 64
 set eco_hold_margin 7                    ;# ps, flat timing reads a block's hold 4 to 6 ps worse
