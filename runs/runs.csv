@@ -15,3 +15,11 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-22,slice-repair-leaf-balance,eat_slice,42c909a,timing repair,+0.0241,0,+0.0143,,,,,RTL of 570b7ae; leaf balancing and repair margins; global route estimates follow
 2026-12-22,slice-groute-incremental,eat_slice,c5e4b6e,global route,+0.0202,0,-0.0148,0,,10321,,repair on routes allowing passing congestion then incremental reroute; hold misses on scan links into u_input whose clock detours round the line buffer
 2026-12-22,top-grt-2,eat_top,7bec12c,global route,-0.1486,-1.276,-0.0044,,,90112,,views of the repaired slice; egress wires detoured through the spine; detailed route stopped after iteration 0 with 30039 violations
+2026-12-23,slice-groute-crossings,eat_slice,6bcb1d6,global route,+0.0230,0,+0.0063,0,,10145,,clock nets across the line buffer handed to drivers below it; hold margin 8 ps; 2934 hold buffers; SLVT 26.3%
+2026-12-23,slice-route-3,eat_slice,6bcb1d6,detailed route,,,,,0,,,0 violations after 7 iterations in 48.5 min at 8 threads; 0 antenna violations
+2026-12-23,slice-final-3,eat_slice,6bcb1d6,extraction,+0.0004,0,+0.0047,,0,10145,,flow extraction; 69 pins over the slew limit (worst 349.6 ps)
+2026-12-23,slice-eco-1,eat_slice,73850d3,ECO,+0.0136,0,+0.0052,,1,10147,39194,714 SLVT cells to LVT (SLVT 24.5%); one M4 short between a clock net and the line buffer's edge
+2026-12-23,slice-eco-2,eat_slice,a9339aa,ECO (stopped),,,,,1,,,re-route of the short restarted the router's whole-block passes; stopped after 40 min
+2026-12-23,slice-signoff-3,eat_slice,73850d3,sign-off,+0.0136,,+0.0052,,1,10075,39194,FAIL on three stale pending rows; open: routing (the short) and record
+2026-12-23,top-place-3,eat_top,e42489a,placement,+0.0114,0,-0.0213,,,88352,,west and east port buffers at the spine's edges; ideal clocks
+2026-12-23,top-grt-3,eat_top,e42489a,global route,-0.0017,-0.0017,+0.0073,,,90039,,views of the routed slice before its ECO; SLVT H-tree taps 199.4 to 200.1 ps; 559 hold buffers
