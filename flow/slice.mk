@@ -22,7 +22,7 @@ SLICE_LOG = 2>&1 | tee $(SLICE)/logs/$(1).log
 SLICE_TCL := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl \
 	constraints/eat_slice.sdc $(SLICE)/platform.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-abstract slice-picture slice-estimates \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-abstract slice-picture slice-estimates \
 	check-floorplan slice-check-floorplan slice-check-final slice-check-flow-faults check-floorplan-cases slice-force
 
 slice-synth: $(SLICE)/1_synth.v
@@ -148,6 +148,14 @@ slice-eco: $(SLICE)/final.odb $(SLICE)/platform_finish.tcl
 	$(call SLICE_OPENROAD,11_eco,slow typical fast,ECO_PARASITICS=$(SLICE_ECO_PARASITICS)) flow/eat_slice/eco.tcl \
 		$(call SLICE_LOG,11_eco)
 	for kind in odb def spef; do mv $(SLICE)/final.$$kind $(SLICE)/pre_eco.$$kind; mv $(SLICE)/eco.$$kind $(SLICE)/final.$$kind; done
+	$(MAKE) --no-print-directory $(SLICE)/final.gds
+
+# REROUTE
+# Routes again the nets that the ECO's router left in violation, and puts the result in place of the final database,
+# DEF and SPEF. The GDS follows from it.
+slice-reroute: $(SLICE)/final.odb $(SLICE)/platform_finish.tcl
+	$(call SLICE_OPENROAD,12_reroute,slow typical fast) flow/eat_slice/reroute.tcl $(call SLICE_LOG,12_reroute)
+	for kind in odb def spef; do mv $(SLICE)/final.$$kind $(SLICE)/pre_reroute.$$kind; mv $(SLICE)/reroute.$$kind $(SLICE)/final.$$kind; done
 	$(MAKE) --no-print-directory $(SLICE)/final.gds
 
 # GDS

@@ -80,6 +80,11 @@ The net is the gated group's first tree net, which runs down beside the line buf
 A second ECO round that routes such nets again from their guides was added and started; its detailed route first went back to 2,745 violations for the 968 nets it routed again, reached one violation on the same net at y = 80.2 um, and was stopped after 40 minutes when its re-route of that net restarted the router's whole-block passes at six minutes an iteration.
 The sign-off run below is on the first ECO's database.
 
+A stage of its own, ``make slice-reroute`` (``flow/eat_slice/reroute.tcl``), then took the first ECO's database, removed the wires of the nets that the ECO's router report names, took the clock net's non-default rule off, and ran the router again.
+Run on the routed block, the router's first iteration passes over the whole block again: with the fill in place it found 204 violations (87 M1 and 104 M2 spacing) and held 191 after two iterations, and with the fill removed first it again found 204 after iteration 0 (10 and 18 minutes at 4 and 6 threads).
+Sign-off's routing check on the same database reports only the one short, so the M1 and M2 figures come from the router's whole-block pass and not from the layout as signed off.
+Neither reroute run had ended when this record was written; the slice's database stays that of the first ECO.
+
 Cell shares and utilisation
 ---------------------------
 

@@ -33,10 +33,10 @@ Figures
      - -1.7 / -1.7
      - +7.3
      - 559 hold buffers, 90,039 um2
-   * - detailed route, iteration 0
+   * - detailed route, iterations 0 to 2
      -
      -
-     - 28,888 violations in 32 min (30,039 in the second pass), most on M2 and M3
+     - 28,888, 3,341 and 2,138 violations, 32, 42 and 25 min (30,039 after iteration 0 in the second pass)
 
 Clock
 -----
@@ -50,6 +50,13 @@ Egress
 ------
 
 With the port buffers at the spine's edges, global route before repair read -102.4 ps instead of -361.4 ps, and after repair -1.7 ps instead of -148.6 ps.
+
+Detailed route
+--------------
+
+The router ran with 8 threads beside the slice's sign-off and ECO runs, at a peak of 28 GB.
+After iteration 2, most of the 2,138 violations were end-of-line keep-outs and rechecks on M2 (759), spacing and rechecks on M3 (556), and cut spacing on V3 to V6 (154).
+It was still running when this record was written, and a run of the router ends with the session, so its later figures are not kept.
 
 Not done in this pass
 ---------------------
