@@ -6,6 +6,19 @@ source flow/eat_top/checks.tcl
 source flow/common/corners.tcl
 read_db $::env(BUILD_DIR)/8_eco.odb
 
+# NET NAMES
+# The H-tree gives each of its buffers and the net that it drives one name, which a Verilog netlist cannot hold (sign-off's
+# equivalence check stopped on clock_bar_east). Each such net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 95 "$renamed nets named like an instance renamed"
+
 # DATABASE
 # Written ahead of extraction, which drops the router's patches.
 write_db $::env(BUILD_DIR)/final.odb
