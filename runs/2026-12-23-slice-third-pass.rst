@@ -1,5 +1,5 @@
-Slice: third pass to GDS and sign-off
-=====================================
+Slice: third pass to GDS and SIGNOFF PASS
+=========================================
 
 We took the slice from its placed database of the second pass (RTL of commit 570b7ae) through the clock tree, repair, global and detailed route, fill, extraction, one ECO, GDS and a full ``signoff run``.
 The clock-tree stage is that of commit 6bcb1d6 and the ECO that of commit 73850d3.
@@ -8,7 +8,7 @@ All stages ran with 8 threads.
 .. image:: eat_slice_route_third.png
    :width: 320
 
-The routed slice after the ECO.
+The routed slice after the ECO (the picture was drawn before the reroute of one clock net).
 
 Clock detour round the line buffer
 ----------------------------------
@@ -64,10 +64,18 @@ Figures
      - +13.6
      - +5.2
      - 11 buffers on 14 slew nets, 10 hold buffers, 714 SLVT cells to LVT (SLVT 24.5%); 2,418 nets routed again; 1 short left
-   * - sign-off (``build/signoff/eat_slice_full3``)
+   * - sign-off on the ECO (``build/signoff/eat_slice_full3``)
      - +13.6 (SS)
      - +5.2 (FF)
      - the one short; 0 DRC; static drop 0.20%; clock skew 35.0 ps
+   * - reroute of the short's net
+     - +13.5
+     - +5.2
+     - 0 violations after seven iterations, 30 min at 6 threads
+   * - sign-off after the reroute (``build/signoff/eat_slice_full6``)
+     - +13.5 (SS)
+     - +5.2 (FF)
+     - SIGNOFF PASS
 
 The detailed route took 48.5 minutes to zero violations, where the second pass had 148 after 27 iterations of up to 15 minutes each: with the clock branch into the strip no longer doubled back and about 2,100 fewer hold buffers, iteration 3 already had 536 violations (1,553 in the second pass).
 
@@ -78,12 +86,12 @@ The ECO removes fill, repairs slew, setup and hold on the flow's extraction, swa
 Its detailed route left one short on M4 between ``clknet_0_u_input\/g_buffer\[1\].g_quarter\[0\].gated_clk`` and the line buffer's west edge (x = 77.058 um), which the router kept through its last 30 iterations.
 The net is the gated group's first tree net, which runs down beside the line buffer to the drivers that the clock-tree stage put below it.
 A second ECO round that routes such nets again from their guides was added and started; its detailed route first went back to 2,745 violations for the 968 nets it routed again, reached one violation on the same net at y = 80.2 um, and was stopped after 40 minutes when its re-route of that net restarted the router's whole-block passes at six minutes an iteration.
-The sign-off run below is on the first ECO's database.
+The first sign-off run below is on the first ECO's database, the last on the rerouted one.
 
-A stage of its own, ``make slice-reroute`` (``flow/eat_slice/reroute.tcl``), then took the first ECO's database, removed the wires of the nets that the ECO's router report names, took the clock net's non-default rule off, and ran the router again.
-Run on the routed block, the router's first iteration passes over the whole block again: with the fill in place it found 204 violations (87 M1 and 104 M2 spacing) and held 191 after two iterations, and with the fill removed first it again found 204 after iteration 0 (10 and 18 minutes at 4 and 6 threads).
-Sign-off's routing check on the same database reports only the one short, so the M1 and M2 figures come from the router's whole-block pass and not from the layout as signed off.
-Neither reroute run had ended when this record was written; the slice's database stays that of the first ECO.
+A stage of its own, ``make slice-reroute`` (``flow/eat_slice/reroute.tcl``), then took the first ECO's database, removed the wires of the nets that the ECO's router report names (the one clock net), took that net's non-default rule off, removed the fill, ran the router, filled again and extracted.
+Run on the routed block, the router's first iteration passes over the whole block: it found 204 violations (87 M1 and 104 M2 spacing, which sign-off's routing check had not reported on the same database) and reached zero after seven iterations (204, 192, 191, 4, 2, 2, 0), 30 minutes at 6 threads, with 0 antenna violations.
+A first reroute run with the fill left in place held 191 violations after two iterations and was stopped; the stage now removes the fill first.
+After the reroute the flow's extraction reads setup +13.5 ps and hold +5.2 ps.
 
 Cell shares and utilisation
 ---------------------------
@@ -94,7 +102,7 @@ Before this pass the script counted only hold buffers whose full name began with
 Sign-off
 --------
 
-``signoff run signoff/eat_slice.toml`` in full, on the first ECO's database and GDS:
+``signoff run signoff/eat_slice.toml`` in full, first on the first ECO's database and GDS (``build/signoff/eat_slice_full3``):
 
 .. code-block:: text
 
@@ -110,13 +118,20 @@ Sign-off
    OPEN  record       0 of 1 items passed, 0 s
    SIGNOFF FAIL eat_slice (not signed off): 23 passed; failed: structure, slack, electrical; open: routing, record
 
-Every other check passed: equivalence, parasitics, corners, crossings, LVS (traced, since the kit has no LVS deck), DRC, power, static drop, gate-level simulation, the function checks and the rest.
-The three failures are pending rows that nothing fails under any more, so they were removed, and a second full run with ``--record`` (``build/signoff/eat_slice_full4``) wrote the record row (``runs/signoff.csv``) and ended ``SIGNOFF OPEN eat_slice (not signed off): 26 passed; open: routing``.
+The three failures were pending rows that nothing failed under any more, and were removed.
+A second full run with ``--record`` (``build/signoff/eat_slice_full4``) wrote the record row and ended ``SIGNOFF OPEN`` on the short alone.
+On the rerouted database a third full run with ``--record`` (``build/signoff/eat_slice_full5``) wrote the record row again and failed only on the routing row that nothing failed under; with that row removed, the fourth (``build/signoff/eat_slice_full6``, 12 min 43 s) ended:
 
-Sign-off's figures: setup slack +13.6 ps at SS, +130.7 at TT, +190.1 at FF in both modes; hold slack +17.1 ps at SS, +9.9 at TT, +5.2 at FF; mean clock arrival 281.6 ps at SS and clock skew 35.0 ps; port skew 20.5 ps; static drop 0.20% (1.42 mV); 32.2 mW; 39,194 placed cells and 57.3% utilisation by sign-off's own count; the slack paths that touch the SRAMs are estimates on their typical-only views.
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS eat_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Sign-off's figures in that run: setup slack +13.5 ps at SS, +130.6 at TT, +190.1 at FF in both modes; hold slack +16.9 ps at SS, +9.9 at TT, +5.2 at FF; mean clock arrival 281.6 ps at SS and clock skew 35.3 ps; port skew 20.5 ps; static drop 0.20% (1.42 mV); 32.2 mW; 39,194 placed cells and 57.3% utilisation by sign-off's count; 0 DRC and 0 router violations.
+The slack paths that touch the SRAMs are estimates on their typical-only views.
 
 Not done in this pass
 ---------------------
 
-- The views of the routed slice were written from its database before the ECO (the top's third pass reads them); they have not been written again since.
+- The views of the routed slice were written from its database before the ECO (the top's third pass reads them); they have not been written again from the signed-off database.
 - Flat timing, the clock measurement over both levels, the scan flush of the routed netlists and the static drop in shift mode, which need the routed top.

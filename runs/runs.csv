@@ -23,3 +23,8 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-23,slice-signoff-3,eat_slice,73850d3,sign-off,+0.0136,,+0.0052,,1,10075,39194,FAIL on three stale pending rows; open: routing (the short) and record
 2026-12-23,top-place-3,eat_top,e42489a,placement,+0.0114,0,-0.0213,,,88352,,west and east port buffers at the spine's edges; ideal clocks
 2026-12-23,top-grt-3,eat_top,e42489a,global route,-0.0017,-0.0017,+0.0073,,,90039,,views of the routed slice before its ECO; SLVT H-tree taps 199.4 to 200.1 ps; 559 hold buffers
+2026-12-23,top-route-3,eat_top,e42489a,detailed route,,,,,0,,,0 violations after 7 iterations (28888 3341 2138 47 4 4 0) in 136 min at 8 threads
+2026-12-23,top-final-3,eat_top,e42489a,extraction,+0.0623,,-0.0432,,0,90039,,flow extraction; no top ECO yet; GDS written
+2026-12-23,top-signoff-3,eat_top,466f0cc,sign-off (no drc),-0.0256,,-0.3737,,0,,,FAIL: slack electrical clocks equiv power ir; structure and crossings then mended by allow and crossing entries
+2026-12-23,slice-reroute,eat_slice,050ab9e,reroute,+0.0135,0,+0.0052,,0,10147,39194,the short's clock net routed again without its non-default rule; 0 violations in 30 min at 6 threads
+2026-12-23,slice-signoff-4,eat_slice,050ab9e,sign-off,+0.0135,,+0.0052,,0,10075,39194,SIGNOFF PASS

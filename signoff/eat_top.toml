@@ -88,3 +88,47 @@ reason = "a lock-up latch stands at each change between clk and pclk in a scan c
 what = "constant_output"
 names = ["out_addr[0]", "out_addr[1]", "out_addr[2]", "out_addr[3]", "out_addr[4]", "out_addr[5]"]
 reason = "a portal is 64 bytes, so the low six bits of its physical address are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["in_hdr[78]", "in_hdr[79]", "in_hdr[80]", "in_hdr[81]", "in_hdr[82]", "in_hdr[83]", "in_hdr[84]", "in_hdr[85]", "in_hdr[86]", "in_hdr[87]", "in_hdr[88]", "in_hdr[89]", "in_hdr[90]", "in_hdr[91]", "in_hdr[92]", "in_hdr[93]", "in_hdr[94]", "in_hdr[95]"]
+reason = "header bits 95:78 are reserved and ignored (interface, command header)"
+
+[[allow]]
+what = "unread_input"
+names = ["walk_rsp_data[68]", "walk_rsp_data[69]", "walk_rsp_data[70]", "walk_rsp_data[71]", "walk_rsp_data[72]", "walk_rsp_data[73]", "walk_rsp_data[74]", "walk_rsp_data[75]", "walk_rsp_data[76]", "walk_rsp_data[77]", "walk_rsp_data[78]", "walk_rsp_data[79]", "walk_rsp_data[80]", "walk_rsp_data[81]", "walk_rsp_data[82]", "walk_rsp_data[83]", "walk_rsp_data[84]", "walk_rsp_data[85]", "walk_rsp_data[86]", "walk_rsp_data[87]", "walk_rsp_data[88]", "walk_rsp_data[89]", "walk_rsp_data[90]", "walk_rsp_data[91]", "walk_rsp_data[92]", "walk_rsp_data[93]", "walk_rsp_data[94]", "walk_rsp_data[95]", "walk_rsp_data[96]", "walk_rsp_data[97]", "walk_rsp_data[98]", "walk_rsp_data[99]", "walk_rsp_data[100]", "walk_rsp_data[101]", "walk_rsp_data[102]", "walk_rsp_data[103]", "walk_rsp_data[104]", "walk_rsp_data[105]", "walk_rsp_data[106]", "walk_rsp_data[107]", "walk_rsp_data[108]", "walk_rsp_data[109]", "walk_rsp_data[110]", "walk_rsp_data[111]", "walk_rsp_data[112]", "walk_rsp_data[113]", "walk_rsp_data[114]", "walk_rsp_data[115]", "walk_rsp_data[116]", "walk_rsp_data[117]", "walk_rsp_data[118]", "walk_rsp_data[119]", "walk_rsp_data[120]", "walk_rsp_data[121]", "walk_rsp_data[122]", "walk_rsp_data[123]", "walk_rsp_data[124]", "walk_rsp_data[125]", "walk_rsp_data[126]", "walk_rsp_data[127]"]
+reason = "walk response bits 127:68 are ignored (interface, walk response)"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the widest writable register, the invalidation PASID, holds 20 bits, so write data bits 31:20 are not stored"
+
+# CLOCK-DOMAIN CROSSINGS
+# The APB bridge (pclk) and the register file (clk) meet through a four-phase request and acknowledge handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "the handshake's request into clk and acknowledge into pclk, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through synchronisers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through synchronisers in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_write", "u_apb_bridge.access_address", "u_apb_bridge.access_write_data"]
+reason = "the bridge holds direction, address and write data from before it raises the request until after the acknowledge, and the register file takes them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data", "u_registers.access_error"]
+reason = "the register file loads the answer once, on the access that the synchronised request starts, and keeps it until the next request; the bridge takes it only on the synchronised acknowledge, which follows that load"
