@@ -86,6 +86,7 @@ The ECO removes fill, repairs slew, setup and hold on the flow's extraction, swa
 Its detailed route left one short on M4 between ``clknet_0_u_input\/g_buffer\[1\].g_quarter\[0\].gated_clk`` and the line buffer's west edge (x = 77.058 um), which the router kept through its last 30 iterations.
 The net is the gated group's first tree net, which runs down beside the line buffer to the drivers that the clock-tree stage put below it.
 A second ECO round that routes such nets again from their guides was added and started; its detailed route first went back to 2,745 violations for the 968 nets it routed again, reached one violation on the same net at y = 80.2 um, and was stopped after 40 minutes when its re-route of that net restarted the router's whole-block passes at six minutes an iteration.
+That round was later taken out of the ECO again, since the reroute stage below does the same job and has been seen to end.
 The first sign-off run below is on the first ECO's database, the last on the rerouted one.
 
 A stage of its own, ``make slice-reroute`` (``flow/eat_slice/reroute.tcl``), then took the first ECO's database, removed the wires of the nets that the ECO's router report names (the one clock net), took that net's non-default rule off, removed the fill, ran the router, filled again and extracted.

@@ -250,25 +250,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# Nets that the router leaves in violation lose their wires and are routed again from their guides, twice at most.
-# A clock net once kept a short against the line buffer's edge through 30 iterations.
-for {set round 1} {$round <= 2} {incr round} {
-  set file [open $reports/11_eco_drc.rpt]
-  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {set name}]]
-  close $file
-  if {![llength $names]} break
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "the router's report names $name, which is not in the design"
-    }
-    utl::warn FLW 64 "round $round: $name is routed again after a violation"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -droute_end_iter $eco_route_iterations -output_drc $reports/11_eco_drc.rpt -verbose 1
-}
+# Nets that this route leaves in violation are routed again by the reroute stage (make slice-reroute), which reads
+# this report. Done here, the second route of one net stopped after 40 minutes of whole-block passes.
 
 # FILL
 filler_placement $::env(FILL_CELLS)
