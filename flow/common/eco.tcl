@@ -107,6 +107,31 @@ proc eco_clear_wires {cells pins reach_um} {
   utl::info FLW 60 "ECO: [llength $changed_insts] cells added, resized or moved, [dict size $reroute] nets to route again"
 }
 
+# Every net with two pins or more must have guides, or the detailed router leaves it open.
+proc eco_check_guides {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    utl::error FLW 67 "[llength $missing] nets have no route guides: [lrange $missing 0 9]"
+  }
+}
+
+# Removes the wires of every signal and clock net; the guides stay.
+proc eco_clear_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  utl::info FLW 68 "ECO: the wires of all $count routed nets removed"
+}
+
 # DETAILED ROUTE
 # A pin that the router still finds no access point on has its net's wires removed as well, and the route is
 # run again.

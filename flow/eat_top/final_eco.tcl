@@ -44,6 +44,10 @@ proc clock_sink_mean {clock patterns} {
   }
   expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
+# Global routing follows every change from here on, so that each new net gets its guides. Started after the clock
+# edits, it left the nets of the clock pin and early sink buffers without guides or wires.
+global_route -start_incremental
+
 set apb_root [get_pins clkbuf_0_pclk/A]
 set apb_root_inst [$block findInst clkbuf_0_pclk]
 set apb_delays 0
@@ -121,7 +125,6 @@ set slew_margin 20                 ;# percent below the limits
 set cap_margin 20
 set eco_setup_margin 5             ;# ps, on sign-off's extraction
 set eco_hold_margin 5
-global_route -start_incremental
 repair_design -slew_margin [expr {$slew_margin / 2}] -cap_margin [expr {$cap_margin / 2}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -140,13 +143,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 eco_legalise $cells
-# Only the nets that changed are routed again. Their neighbours too took the router through 12,000 nets and past
-# 30,000 violations in its first iteration, while a pin without access point stopped it once in each of two tries.
 eco_clear_wires $cells $pins 0
 global_route -end_incremental
+eco_check_guides
+write_db $::env(BUILD_DIR)/eco_placed.odb
 
+# DETAILED ROUTE
+# Every signal net is routed again from its guides. With the untouched nets' wires kept, the router's third iteration
+# reroutes some of them and stopped on a pin without access point (DRT-1231) each time: four tries, each on other pins
+# of untouched registers, and each try starts again from the first iteration (about 35 minutes at 8 threads).
+eco_clear_all_wires
 set reports $::env(BUILD_DIR)/reports
-eco_detailed_route 20 $reports/10_eco_drc.rpt 8
+eco_detailed_route 20 $reports/10_eco_drc.rpt 2
 
 remove_loose_grid_vias
 
