@@ -1,5 +1,5 @@
-Top: first ECO tries on the routed top
-======================================
+Top: ECO on the routed top
+==========================
 
 The routed top of the third pass (``runs/2026-12-23-top-third-pass.rst``) was to be repaired by a scripted ECO on its final database, ``make top-final-eco`` (``flow/eat_top/final_eco.tcl``).
 It is timed on sign-off's own extraction of that database (``build/signoff/eat_top_layout1/parasitics``) at SS and FF, with the func constraints.
@@ -56,6 +56,79 @@ The ECO's legalised database before routing (written by a copy of the script cut
 
 The ECO needs the machine to itself: about 35 GB at its peak, and at least three hours to route.
 
+The third try ran the same script (``aa3e0d0``, 8 threads) with the machine to itself.
+It made the same repairs and stopped four times on DRT-1231, each time on a pin of an untouched register, and each retry began again from the first iteration:
+
+.. code-block:: text
+
+   try 1  iteration 0 (half way)  g_ingress[3].u_fifo/g_entry[2].first_tag[43] SE
+   try 2  7,167, then 2,774 violations; iteration 2: g_merge[1].u_buffer/g_slot[0].g_quarter[2].data[48] SI
+   try 3  7,709, then 3,319 violations; iteration 2: u_walk_queue/g_miss[2].u_fifo/g_entry[0].tag[61] D,
+                                                      g_ingress[3].u_fifo/g_entry[4].first_data[133] SI
+   try 4  8,255, then 3,859 violations; stopped in iteration 2 after 3 h 10 min in all
+
+Each try met new pins in the third iteration, where the router also tears up nets that it did not route, so more tries would not have converged, and the run was stopped.
+The pins that fail belong to nets whose wires were kept; once a net's wires are removed, its pin is routed in the next try.
+That the router computes no access point for a pin whose net is already routed would explain this, but it has not been confirmed in the router's source.
+
+The database written before the route also showed two nets with no route guides and no wires: those of the clock-pin buffer (``clock_repair_0``) and of the early-sink buffer (``clock_skew_0``).
+Both buffers were inserted before incremental global routing started, so the router never saw their nets, and the route would have left them open.
+The script now starts incremental global routing before the clock edits, stops (FLW-0067) if any net of two pins or more has no guides once it ends, and saves that database as ``build/eat_top/eco_placed.odb``.
+The check stopped on the database of this try, as it must (``FLW-0067 2 nets have no route guides: clock_repair_0_net21157 clock_skew_0_net21158``).
+It then removes the wires of every net and routes all of them again from their guides, as the top's own route did (2 h 16 min at 8 threads, with no DRT-1231).
+
+Fourth try: every net routed again
+----------------------------------
+
+The fourth try ran the script as committed in ``3897fea`` at 12 threads (``make top-final-eco THREADS=12 TOP_ECO_PARASITICS=build/signoff/eat_top_layout1/parasitics``), with the machine to itself.
+It made the same repairs, found guides on every net, removed the wires of all 88,890 routed nets and routed them again:
+
+.. code-block:: text
+
+   [INFO FLW-0060] ECO: 371 cells added, resized or moved, 723 nets to route again
+   [INFO FLW-0068] ECO: the wires of all 88890 routed nets removed
+   iteration 0: 29,552 violations (17.5 min); 1: 3,404; 2: 2,135 at 80%; 3 to 5: 3; 6: 0
+   Total wire length = 903286 um, 1003079 vias
+   10_final_eco: 5,015 s in all, then the GDS
+
+The grid-via removal took out the rows of V7 cuts at y = 174.055 um (FLW-0096).
+The routed top after the ECO:
+
+.. image:: eat_top_route_eco.png
+   :width: 400
+
+Sign-off after the ECO (``build/signoff/eat_top_eco1``, ``--only`` every check but drc and the function checks, 16 min at 12 threads):
+
+.. code-block:: text
+
+   PASS  structure, crossings, equiv, grid, lvs, parasitics, corners, macros, routing, rtl, exceptions, constrained,
+         sdc, gatesim, levels, placement, power (174.2 mW), ir (1.44%, 10.1 mV)
+   FAIL  clocks       nothing fails under the pending row eat_top:clocks: remove the row
+   OPEN  size
+   OPEN  slack        output_setup/func/SS -7.05 ps, u_egress/shown to out_data[248] (3 of 437 endpoints)
+                      hold/func/SS -2.275 ps, in_hdr[66] to u_ingress/u_port/spare_data[322] (1 endpoint; -0.6 ps FF,
+                      -0.4 ps TT; the same in shift)
+   OPEN  electrical   slew/func/SS: 27 pins over, worst wire21188/A 0.3993 ns (at most 0.32); 5 at TT, 4 at FF
+   figures: setup_slack_ns=-0.00705 hold_slack_ns=-0.002275 clock_skew_ns=0.085 power_mw=174.19
+
+Every register-to-register path meets setup and hold in both modes at every corner.
+The slew misses are on repair wires and walk-queue drivers whose routed wires came out longer than the ECO's estimate before routing.
+The pending row eat_top:clocks is gone.
+
+The project's checks on the same netlists and extraction (``TOP_SIGNOFF=build/signoff/eat_top_eco1 SLICE_SIGNOFF=build/signoff/eat_slice_full6``):
+
+.. code-block:: text
+
+   make flat-timing   func SS: FAIL setup -7.2 ps, hold +11.1 ps; func FF: setup +124.1, hold +0.2
+                      shift SS: setup +462.2, hold +1.7; shift FF: setup +662.4, hold +0.2
+                      hold across slice boundaries: +2.4 ps least (into u_slice2 at FF)
+   make clock-tree    SS: taps within 3.6 ps, skew 85.5 ps, insertion 533.9 ps (PASS)
+                      FF: taps within 3.4 ps, skew 72.7 ps (PASS)
+   make cell-shares   SLVT 18.6% (16,806 of 90,434), hold buffers 3.8% of cell area (PASS)
+
+The flat script prints no path for its setup miss; sign-off's only setup miss at the top is the egress outputs'.
+Scan flush, the four-state reset check on the netlists and shift IR drop were not run again after the ECO.
+
 Sign-off before the ECO
 -----------------------
 
@@ -92,5 +165,7 @@ The stripes keep their connections to the M6 grid.
 Not done
 --------
 
-- The ECO's detailed route, and with it every figure after the ECO: sign-off, drc on the repaired GDS, flat timing and the clock measurement.
+- drc on the GDS after the ECO, and a full ``signoff run`` of the top with the function checks.
+- A second ECO round for the 3 output setup misses, the one input hold miss and the 27 slew misses.
+- Scan flush, four-state reset and shift IR drop on the netlist after the ECO.
 - The grid-via removal is in the ECO only. The grid stage still draws the loose vias, so a top built to ``make top-gds`` without the ECO keeps them.

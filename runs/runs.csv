@@ -32,3 +32,6 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-23,top-eco-1,eat_top,aa3e0d0,detailed route (stopped),+0.0074,0,+0.0051,,12678,,,ECO with neighbours' nets: 12117 nets; 34377 then 12678 violations; two DRT-1231 stops; stopped after 2 h; slack is before the route
 2026-12-23,top-eco-2,eat_top,aa3e0d0,detailed route (killed),+0.0074,0,+0.0051,,4331,,,ECO on changed nets only: 723 nets; 7167 violations after iteration 0; killed for memory (34.5 GB) at 80% of iteration 1; slack is before the route
 2026-12-23,top-signoff-4,eat_top,aa3e0d0,sign-off (no drc),-0.0256,,-0.3737,,,,,third pass on the signed-off slice's views: power and equiv now pass; slack electrical clocks open
+2026-12-23,top-eco-3,eat_top,aa3e0d0,detailed route (stopped),+0.0074,0,+0.0051,,,,,changed nets only at 8 threads: DRT-1231 in four tries (three in iteration 2 on untouched registers); stopped after 3 h 10 min; two clock-buffer nets had no guides
+2026-12-23,top-eco-4,eat_top,3897fea,ECO with full reroute,,,,,0,,,every net routed again from its guides at 12 threads: 29552 3404 then 0 violations; 84 min in all; GDS written
+2026-12-23,top-signoff-5,eat_top,3897fea,sign-off (no drc),-0.0071,,-0.0023,,,,,after the top ECO: clocks power ir equiv pass; output setup -7.05 ps (3 ports) hold -2.3 ps (one input) slew 27 pins open
