@@ -180,6 +180,16 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   }
 }
 
+# ROUTING IN THE CHANNELS
+# M2 and M3 are kept out of the channels. The global router had put port wires there for a slice's width, and at
+# their resistance such a wire read over 0.4 ns of slew at SS on its input buffer.
+foreach {x0 x1} [list $west $spine_west $spine_east $east] {
+  foreach layer {M2 M3} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $channel_south] \
+      [dbu $x1] [dbu $channel_north]
+  }
+}
+
 # PINS
 suppress_message PPL 70
 

@@ -12,38 +12,56 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set slice_width [ord::dbu_to_microns [[[ord::get_db] findMaster eat_slice] getWidth]]
 
-# GLOBAL PLACEMENT
-buffer_ports -buffer_cell $port_buffer
-global_placement -timing_driven -routability_driven -density $place_density
-
 # PORT BUFFERS
-# A west or east port's buffer goes to the spine's edge on the port's side, level with its pin, so that its wire crosses
-# the slice straight on M6. The placer had left some in mid-spine, and the router took their wires through the spine.
+# A west or east port's net runs from its pin across a slice to its buffer at the spine's edge. Timing-driven placement
+# and repair would buffer that wire, and the legaliser put such buffers far from the path, up to 140 um off the pin's
+# level, so the nets are kept from both.
+buffer_ports -buffer_cell $port_buffer
 set block [ord::get_db_block]
 set die [$block getDieArea]
+
+proc side_port_buffers {} {
+  global block die port_buffer
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+      set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set side east
+    } else {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $port_buffer} {
+        lappend found $net $inst $side [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  return $found
+}
+
+foreach {net inst side y} [side_port_buffers] {
+  $net setDoNotTouch 1
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# The placer had left some port buffers in mid-spine, and the router took their wires through the spine. Each goes to
+# the spine's edge on its port's side, level with its pin, so that its wire crosses the slice straight.
 set spine_west [[[$block findInst u_slice0] getBBox] xMax]
 set spine_east [[[$block findInst u_slice1] getBBox] xMin]
 set edge_margin [ord::microns_to_dbu 1.0]
 set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$box xMin] <= [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set side east
-  } else {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $port_buffer} continue
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$side eq "west" ? $spine_west + $edge_margin : $spine_east - $edge_margin - $width}]
-    $inst setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr moved
-  }
+foreach {net inst side y} [side_port_buffers] {
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$side eq "west" ? $spine_west + $edge_margin : $spine_east - $edge_margin - $width}]
+  $inst setLocation $x $y
+  incr moved
 }
 utl::info FLW 72 "$moved west and east port buffers moved to the spine's edges"
 
