@@ -38,3 +38,6 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-23,top-eco-5,eat_top,14b684c,ECO round two with full reroute,-0.0268,,-0.0069,,0,,,full slew margin and 12 ps setup margin on the first round's extraction: 29312 3557 2198 55 then 0 violations; slew 27 to 11 pins but setup and hold moved by up to 20 ps on other paths
 2026-12-23,top-vt-1,eat_top,14b684c,flavour ECO (no wire changed),+0.0104,0,+0.0012,,,,,5 cells swapped between R L and SL in two runs on round two's extraction (wire12763 to SL; two buffers and two registers to R); wires checked unchanged
 2026-12-23,top-signoff-6,eat_top,14b684c,sign-off in full,+0.0103,,+0.0026,,0,,,every check with drc and function: slack and drc fail only on their stale pending rows; record lacked figures; open size and 11 slew pins on input ports' nets
+2026-12-24,slice-rebuild,eat_slice,c893a11,sign-off,+0.0135,,+0.0052,,0,10147,39194,rebuilt from an empty build folder at 8 threads: stages to global route as recorded; route 11 iterations in 67 min; same ECO and reroute; SIGNOFF PASS
+2026-12-24,top-place-4,eat_top,9017a81,placement,+0.0017,0,-0.0227,,,88297,,port nets do-not-touch from buffer_ports on; M2 and M3 kept out of the channels; 642 port buffers at the spine's edges
+2026-12-24,top-grt-4,eat_top,9017a81,global route,+0.0003,0,+0.0080,0,,90001,,730 hold buffers; 38 west inputs over 200 ps of slew on the routes (worst 390 ps) as their guides detour up to 66 um; detailed route stopped in its first iteration
