@@ -86,6 +86,12 @@ These slews are flow estimates, and sign-off's extraction has not yet measured t
 Top to global route
 -------------------
 
+.. image:: eat_top_place_fourth.png
+   :width: 320
+
+The placed top of this run. The channels, shaded, now carry the M2 and M3 obstructions.
+
+
 .. list-table::
    :header-rows: 1
 
