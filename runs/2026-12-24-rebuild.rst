@@ -89,7 +89,7 @@ Top to global route
 .. image:: eat_top_place_fourth.png
    :width: 320
 
-The placed top of this run. The channels, shaded, now carry the M2 and M3 obstructions.
+The placed top of this run, with every port buffer at the spine's edges.
 
 
 .. list-table::
