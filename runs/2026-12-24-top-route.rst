@@ -107,8 +107,10 @@ Two more tries, each the committed ECO with one change, isolated one difference 
           repair_timing -setup: [ERROR GRT-0703]
    no early-sink delay buffers (copy cut after setup repair):
           repair_design as in the committed round, then repair_timing -setup: [ERROR GRT-0703]
+   setup repair without buffering (repair_timing -setup ... -skip_buffering; copy cut after hold repair):
+          repair_design as in the committed round, then repair_timing -setup: [ERROR GRT-0703]
 
-So neither the do-not-touch marks nor the early-sink buffers alone cause it.
+So neither the do-not-touch marks nor the early-sink buffers alone cause it, and setup repair stops on it even when it may not buffer.
 The error names no net.
 The global router starts its incremental mode from the guides stored in the routed database, and a net whose stored guides do not reach one of its pins' access points would give this error when setup repair asks for that net's route; that is a reading of the message, not a finding.
 
