@@ -111,11 +111,40 @@ Two more tries, each the committed ECO with one change, isolated one difference 
           repair_design as in the committed round, then repair_timing -setup: [ERROR GRT-0703]
 
 So neither the do-not-touch marks nor the early-sink buffers alone cause it, and setup repair stops on it even when it may not buffer.
+A fourth copy, cut after hold repair, opened no incremental global routing at all, and every repair step ran:
+
+.. code-block:: text
+
+   repair_design: 132 slew violations, 75 cells resized, 41 buffers
+   repair_timing -setup: worst setup slack +12.0 ps afterwards (on sign-off's extraction and placement estimates)
+   repair_timing -hold in func: 284 endpoints, 257 hold buffers; in shift: 22 endpoints, 64 hold buffers
+   worst hold slack +6.0 ps afterwards
+
+So the error comes from setup repair while incremental global routing is open.
 The error names no net.
 The global router starts its incremental mode from the guides stored in the routed database, and a net whose stored guides do not reach one of its pins' access points would give this error when setup repair asks for that net's route; that is a reading of the message, not a finding.
+
+Repair before incremental global routing
+----------------------------------------
+
+The ECO (``flow/eat_top/final_eco.tcl``) now makes every edit and repair first, legalises, and only then opens incremental global routing.
+The router learns only of nets that change while it is open, so each net that the repairs made is made again with its name, type and pins, and every new, resized or moved cell, and every cell on a net whose pins changed, is moved by one site and back.
+A first try with only the moves left 520 new nets without guides, and the guide check stopped it (FLW-0067), as it must.
+
+The round with both (started from the same database and extraction, 12 threads) ran every repair as in the copy above, handed 520 new nets and 2,258 cells to the router, passed the guide check and removed the wires of all 85,764 routed nets:
+
+.. code-block:: text
+
+   [INFO FLW-0093] 520 new nets handed to incremental global routing
+   [INFO FLW-0092] 2258 cells of the changes handed to incremental global routing
+   [INFO FLW-0060] ECO: 674 cells added, resized or moved, 1216 nets to route again
+   [INFO FLW-0068] ECO: the wires of all 85764 routed nets removed
+
+Before routing, on sign-off's extraction and placement estimates for the new wires, setup read +12.0 ps and hold +6.0 ps.
+Its detailed route (about 80 minutes at 12 threads in earlier rounds) had not finished when this record was written, so the round's routed figures are not known.
 
 Not done
 --------
 
-- The top's first ECO round, its second round, its flavour ECO, its GDS after the ECO and ``signoff run`` on it did not run, so ``make signoff`` has still not run end to end, and the project's own checks over both levels were not run on this routing.
+- The first ECO round's detailed route had not finished; its second round, its flavour ECO, its GDS after the ECO and ``signoff run`` on it did not run, so ``make signoff`` has still not run end to end, and the project's own checks over both levels were not run on this routing.
 - Spreading the port buffers over several columns is still not judged at global route, and moving the worst ones in the ECO could not be tried past the router's error.

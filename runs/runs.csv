@@ -43,3 +43,4 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-24,top-grt-4,eat_top,9017a81,global route,+0.0003,0,+0.0080,0,,90001,,730 hold buffers; 38 west inputs over 200 ps of slew on the routes (worst 390 ps) as their guides detour up to 66 um; detailed route stopped in its first iteration
 2026-12-24,top-route-5,eat_top,9017a81,detailed route and extraction,-0.0079,,-0.0065,,0,90001,,route 0 violations after 7 iterations in 164 min at 8 threads; slack on sign-off's extraction read in OpenROAD; 49 slew pins of which 3 west input buffers (worst 0.385 ns)
 2026-12-24,top-eco-5,eat_top,9017a81,ECO stopped,,,,,,,,first ECO round stopped with GRT-0703 in repair_timing -setup; also with 69 port buffers moved and with the port nets' do-not-touch cleared (neither committed)
+2026-12-24,top-eco-6,eat_top,9017a81 with final_eco.tcl of this record,ECO before detailed route,+0.0120,,+0.0060,,,,,incremental global routing opened after repair; repairs and guide check passed; figures on sign-off's extraction and placement estimates before routing; detailed route unfinished at landing
