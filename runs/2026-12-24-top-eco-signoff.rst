@@ -55,12 +55,13 @@ Sign-off
 --------
 
 ``signoff run signoff/eat_top.toml -j 8 --out build/signoff/eat_top`` on the result (signoff 1.6d).
-Read from its output when this record was written, with its drc, record and later checks still running:
+It ended ``SIGNOFF FAIL eat_top (not signed off): 26 passed; failed: gatesim, slack; open: size, electrical; not applicable: frozen, antenna, rebuilt, faults`` after 3,562 s of drc (232 of 1,156 windows):
 
 .. code-block:: text
 
    PASS lock placement structure bench design grid crossings coverage equiv macros parasitics corners
-        power ir lvs exceptions constrained clocks sdc rtl routing mutants
+        power ir lvs exceptions constrained clocks sdc rtl routing mutants drc levels goals record
+   OPEN size electrical
    FAIL slack      42 of 43: nothing fails under the pending row eat_top:slack: remove the row
    FAIL gatesim    12 of 24: every test of the final netlist from seed3 (ones):
                    eat_slice_miss_table.sv:311 assertion failed in eat_tb.dut.u_u_slice0.u_miss_table
@@ -102,6 +103,6 @@ Not done
 --------
 
 - The second ECO round of ``make signoff`` was not run, so ``make signoff`` has still not run end to end.
-- The end of the sign-off run (drc, record) had not been read when this record was written.
+- ``runs/signoff.csv`` still holds the figures of the earlier placement's sign-off run; it was not brought up to this run's figures.
 - The project's own checks (flat timing, clock tree, scan flush, four-state reset, shift-mode IR drop, cell shares) were not run on this routing; the README's figures for them come from the earlier placement.
 - The port buffers' slews stay open.

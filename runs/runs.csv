@@ -46,4 +46,4 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-24,top-eco-6,eat_top,9017a81 with final_eco.tcl of this record,ECO before detailed route,+0.0120,,+0.0060,,,,,incremental global routing opened after repair; repairs and guide check passed; figures on sign-off's extraction and placement estimates before routing; detailed route unfinished at landing
 2026-12-24,top-eco-7,eat_top,37ad1f9,ECO round routed,-0.0006,,+0.0047,,0,90051,,first round with incremental global routing after repair: route 0 violations after 7 iterations in 137 min at 12 threads; flow extraction; only the 3 west input buffers over the slew limit
 2026-12-24,top-vt-2,eat_top,37ad1f9,flavour ECO (no wire changed),+0.0067,,+0.0047,,,,,2 cells to SL on sign-off's extraction build/signoff/eat_top_eco2; second ECO round left out
-2026-12-24,top-signoff-7,eat_top,37ad1f9,sign-off in full,+0.0098,,+0.0047,,,,,slack passes (its stale pending row fails); gatesim of the final netlist fails from seed3 (ones) on the miss-table assertion; 3 west input buffers over the slew limit; drc and record not read at landing
+2026-12-24,top-signoff-7,eat_top,37ad1f9,sign-off in full,+0.0098,,+0.0047,,,,,slack passes (its stale pending row fails); gatesim of the final netlist fails from seed3 (ones) on the miss-table assertion; 3 west input buffers over the slew limit; drc (232 windows) and record pass; SIGNOFF FAIL
