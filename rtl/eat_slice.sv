@@ -267,6 +267,7 @@ module eat_slice #(
   ) u_retire (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .append          (dispatch_write),
     .append_entry    (append_entry),
     .append_ready    (append_ready),

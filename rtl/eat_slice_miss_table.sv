@@ -292,12 +292,17 @@ module eat_slice_miss_table #(
 
   // CHECKS
   // Checking starts after eight cycles of reset, because until then the state and the
-  // reset registers themselves may hold anything.
+  // reset registers themselves may hold anything. In the scan netlist a shift loads every
+  // register, the reset registers among them, so scan_en stops the checks until the next
+  // eight cycles of reset.
   logic [2:0] reset_cycles = 3'd0;
   logic       checking = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+      checking     <= 1'b0;
+    end else if (!reset) begin
       reset_cycles <= 3'd0;
     end else if (reset_cycles != 3'd7) begin
       reset_cycles <= reset_cycles + 3'd1;
@@ -307,7 +312,7 @@ module eat_slice_miss_table #(
   end
 
   always @(posedge clk) begin
-    if (checking && !reset) begin
+    if (checking && !reset && !scan_en) begin
       assert (!(fill_now && !(entry_valid[fill_now_entry] && !entry_done[fill_now_entry] && !entry_request[fill_now_entry])));
       assert (!(fill_valid && 32'(fill_entry) >= MISS_ENTRIES));
       assert (!(allocate && (!free_found || entry_valid[free_entry])));

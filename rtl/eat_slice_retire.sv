@@ -4,6 +4,7 @@ module eat_slice_retire #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,          // stops the checks, as a scan shift loads every register
 
   input  logic                  append,
   input  logic [ENTRY_BITS-1:0] append_entry,
@@ -295,12 +296,17 @@ module eat_slice_retire #(
 
   // CHECKS
   // Checking starts after eight cycles of reset, because until then the state and the
-  // reset registers themselves may hold anything.
+  // reset registers themselves may hold anything. In the scan netlist a shift loads every
+  // register, the reset registers among them, so scan_en stops the checks until the next
+  // eight cycles of reset.
   logic [2:0] reset_cycles = 3'd0;
   logic       checking = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+      checking     <= 1'b0;
+    end else if (!reset) begin
       reset_cycles <= 3'd0;
     end else if (reset_cycles != 3'd7) begin
       reset_cycles <= reset_cycles + 3'd1;
@@ -310,7 +316,7 @@ module eat_slice_retire #(
   end
 
   always @(posedge clk) begin
-    if (checking && !reset) begin
+    if (checking && !reset && !scan_en) begin
       assert (!(append && replay_go));
       assert (!(append_valid && replay_go));
       assert (!(append && append_valid));

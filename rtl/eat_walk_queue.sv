@@ -436,12 +436,17 @@ module eat_walk_queue #(
 
   // ASSERTIONS
   // Checking starts after eight cycles of reset, because until then the state and the
-  // reset registers themselves may hold anything.
+  // reset registers themselves may hold anything. In the scan netlist a shift loads every
+  // register, the reset registers among them, so scan_en stops the checks until the next
+  // eight cycles of reset.
   logic [2:0] reset_cycles = 3'd0;
   logic       checking = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (scan_en) begin
+      reset_cycles <= 3'd0;
+      checking     <= 1'b0;
+    end else if (!reset) begin
       reset_cycles <= 3'd0;
     end else if (reset_cycles != 3'd7) begin
       reset_cycles <= reset_cycles + 3'd1;
@@ -451,7 +456,7 @@ module eat_walk_queue #(
   end
 
   always @(posedge clk) begin
-    if (checking && !reset) begin
+    if (checking && !reset && !scan_en) begin
       assert (!(r_valid && slot_state[r_slot] != SLOT_RESERVED))
         else $error("walk pipeline holds a slot it does not own");
       assert (!(miss && queue_used == 4'd8))
