@@ -35,6 +35,24 @@ foreach inst [$block getInsts] {
 set vt_setup_margin 5.0            ;# ps kept on setup by the slower flavour
 set vt_hold_margin 2.0             ;# ps sought on hold
 set vt_slew_margin 5.0             ;# percent below the slew limit sought
+set vt_walk_port_margin 20.0       ;# ps added to the walk port's input budget, below
+
+# WALK PORT MARGIN
+# The SDC takes each port's budget against the register nearest the mean clock arrival. The top alone leaves the
+# slices out of that mean, as it leaves out every macro, while the flat timing of both levels counts the slices'
+# registers too, and so picks a register about 16 ps later at SS (522.8 against 506.9 ps on the routed top of
+# runs/2026-12-24-flat-walk-port.rst). A later reference for an input is a later launch: there the 24 walk
+# response inputs missed setup by up to 5.8 ps in the flat timing while the top alone gave them +10.1 ps. This
+# session therefore adds a budget 20 ps above the SDC's 650 ps to those inputs, which the setup swaps then answer.
+# The SDC itself is unchanged, and the margin does not reach the sign-off.
+proc vt_walk_port_budget {} {
+  set walk_inputs [get_ports {walk_req_ready walk_rsp_valid walk_rsp_data[*]}]
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {650.0 + $::vt_walk_port_margin}] -add_delay $walk_inputs
+}
+vt_walk_port_budget
+report_checks -path_delay max -through [get_ports {walk_rsp_data[43]}] -format full_clock_expanded
+report_worst_slack -max
+report_tns -max
 
 # FLAVOURS
 # The flavours of a cell that may be used, slowest first (R, L, SL).
