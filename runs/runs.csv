@@ -47,3 +47,9 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-24,top-eco-7,eat_top,37ad1f9,ECO round routed,-0.0006,,+0.0047,,0,90051,,first round with incremental global routing after repair: route 0 violations after 7 iterations in 137 min at 12 threads; flow extraction; only the 3 west input buffers over the slew limit
 2026-12-24,top-vt-2,eat_top,37ad1f9,flavour ECO (no wire changed),+0.0067,,+0.0047,,,,,2 cells to SL on sign-off's extraction build/signoff/eat_top_eco2; second ECO round left out
 2026-12-24,top-signoff-7,eat_top,37ad1f9,sign-off in full,+0.0098,,+0.0047,,,,,slack passes (its stale pending row fails); gatesim of the final netlist fails from seed3 (ones) on the miss-table assertion; 3 west input buffers over the slew limit; drc (232 windows) and record pass; SIGNOFF FAIL
+2026-12-24,slice-signoff-4,eat_slice,a7b0c18,sign-off in full,+0.0135,,+0.0052,,0,,,on the RTL whose checks stop on scan_en (GDS unchanged); SIGNOFF PASS with 28 passed
+2026-12-24,top-gatesim-1,eat_top,a7b0c18,gate-level simulation,,,,,,,,signoff --only gatesim on the routed top of top-signoff-7 with the checks that stop on scan_en: 24 of 25 items passed; the failure was the stale pending row
+2026-12-24,top-own-checks-7,eat_top,a7b0c18,own checks,-0.0058,-0.0709,+0.0018,,,,,flat timing func SS misses setup on 24 walk response inputs (port reference 16 ps later than the top alone's); clock tree; scan flush; four-state reset; shift IR drop and cell shares pass
+2026-12-24,top-vt-3,eat_top,f3273df,flavour ECO (no wire changed),+0.0051,,+0.0047,,,,,walk inputs' budget 20 ps above the SDC in the ECO session: 56 hold buffers R to SL; figures under that budget
+2026-12-24,top-flat-8,eat_top,f3273df,flat timing,+0.0061,,+0.0018,,,,,flat timing on sign-off's extraction build/signoff/eat_top_vt2 passes in func and shift at SS and FF
+2026-12-24,top-signoff-8,eat_top,f3273df,sign-off in full,+0.0098,,+0.0047,,0,89920,,after the second flavour ECO: gatesim; rtl; flat timing and every other check read pass; 3 west input buffers over the slew limit; SIGNOFF OPEN (size and electrical under their pending rows)
