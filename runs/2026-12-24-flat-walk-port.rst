@@ -17,7 +17,9 @@ The synthesised netlist has no chains, so ``scan_en`` shifts nothing there and i
 The design behaves as a scan design must (the reset comes back five edges after ``scan_en`` falls, as the bench's own reset count already allows); the checks did not.
 Commit ``a7b0c18`` makes each block's check counter restart on ``scan_en``, in the eleven blocks that have the port, and gives the slice's retire block ``scan_en`` for the same purpose.
 This is an RTL change after the freeze; its reason is the failing gate-level test.
-The checks and their counters are not synthesised (the routed netlists hold no ``checking`` or ``reset_cycles`` register), and sign-off's ``rtl`` check on both levels below proves the routed netlists equal to the changed RTL.
+The routed netlists hold no ``checking`` or ``reset_cycles`` register, and sign-off's ``rtl`` check on both levels below proves the routed netlists equal to the changed RTL.
+The check code still shapes the synthesised logic: ``make slice-synth`` on clean clones gives 34,796 cells for the changed RTL and 34,823 for the RTL before it (the layouts' netlist), and the 27 cells are all in ``u_cache``, whose only change is its checks'.
+The commit message of ``a7b0c18`` says that no synthesised logic changes; that is wrong in this sense, though the function is the same.
 
 Checks of the change:
 
@@ -177,4 +179,4 @@ Not done
 --------
 
 - The three west input buffers stay over the slew limit (eat_top:electrical); no ECO round with a new route was started.
-- ``make signoff`` has still not run end to end, and the changed RTL has not been synthesised again: the layouts are those built from the RTL before the check-only change.
+- ``make signoff`` has still not run end to end. The layouts are those built from the RTL before the check-only change, whose fresh synthesis differs by 27 cells in ``u_cache``; the synthesis was only seen in the CI rehearsal (slice placement and ``signoff run --early``), not taken to GDS.

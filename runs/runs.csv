@@ -53,3 +53,4 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-24,top-vt-3,eat_top,f3273df,flavour ECO (no wire changed),+0.0051,,+0.0047,,,,,walk inputs' budget 20 ps above the SDC in the ECO session: 56 hold buffers R to SL; figures under that budget
 2026-12-24,top-flat-8,eat_top,f3273df,flat timing,+0.0061,,+0.0018,,,,,flat timing on sign-off's extraction build/signoff/eat_top_vt2 passes in func and shift at SS and FF
 2026-12-24,top-signoff-8,eat_top,f3273df,sign-off in full,+0.0098,,+0.0047,,0,89920,,after the second flavour ECO: gatesim; rtl; flat timing and every other check read pass; 3 west input buffers over the slew limit; SIGNOFF OPEN (size and electrical under their pending rows)
+2026-12-24,slice-synth-rtl-check,eat_slice,a7b0c18,synthesis,,,,,,,34796,make slice-synth on a clean clone of the RTL whose checks stop on scan_en: 27 cells fewer than the 34823 of the RTL before it (also rebuilt on a clean clone); all in u_cache; the layouts keep the earlier netlist
