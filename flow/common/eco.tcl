@@ -135,11 +135,16 @@ proc eco_clear_all_wires {} {
 # DETAILED ROUTE
 # A pin that the router still finds no access point on has its net's wires removed as well, and the route is
 # run again.
-proc eco_detailed_route {iterations report attempts} {
+proc eco_detailed_route {iterations report attempts {report_step 0}} {
   set block [ord::get_db_block]
+  set step_option {}
+  if {$report_step > 0} {
+    set step_option [list -drc_report_iter_step $report_step]
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1} message]
+    set failed [catch {detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1 {*}$step_option} \
+      message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -169,4 +174,24 @@ proc eco_next_index {prefix} {
     }
   }
   return $next
+}
+
+# FILL, DATABASE AND EXTRACTION
+# After an ECO's route: the fillers go back, the supplies are joined and checked, the database, DEF and netlist are
+# written as eco.*, and the flow's extraction is written and read for every corner.
+proc eco_fill_write_extract {fill_cells} {
+  filler_placement $fill_cells
+  global_connect
+  check_legal
+  check_supplies {VDD VSS}
+
+  write_db $::env(BUILD_DIR)/eco.odb
+  write_def $::env(BUILD_DIR)/eco.def
+  write_verilog $::env(BUILD_DIR)/eco.v
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD_DIR)/eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
+  }
 }

@@ -221,22 +221,8 @@ eco_detailed_route 20 $reports/10_eco_drc.rpt 2
 
 remove_loose_grid_vias
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_legal
-check_supplies {VDD VSS}
-
-write_db $::env(BUILD_DIR)/eco.odb
-write_def $::env(BUILD_DIR)/eco.def
-write_verilog $::env(BUILD_DIR)/eco.v
-
-# EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
-}
+# FILL, DATABASE AND EXTRACTION
+eco_fill_write_extract $fill_cells
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
