@@ -44,12 +44,15 @@ It ran by its recipe at 8 threads, outside ``make`` because the RTL's changed di
    * - 2, fillers removed for the route
      - the same violations at the same points and the same DRT-1231; the retry cleared ``net11640``'s wire and started again in the same session, which kept the first attempt's 483 violations; iteration 0 ended with 1,247 violations after 42 minutes and iteration 1 stood at 1,131 after 17 more; stopped, since at that rate it would not end in this session
    * - 3, commit ``23bca35``: ``REROUTE_CLEAR=net11640`` clears that net before the first attempt, with a violation report after each iteration
-     - no DRT-1231; iteration 0 ended with 764 violations after 39 minutes (no report file was written for it), and iteration 1 stood at 589 at 80% after 35 more; still running when this record was written, too slow to reach a routed top, its sign-off and the own checks in this session
+     - no DRT-1231; iteration 0 ended with 764 violations after 39 minutes (no report is written for it), iteration 1 with 532 after 35 more. Its report (``build/eat_top/reports/12_reroute_drc.rpt-1.rpt``): 477 metal spacing on M1 and M2 and 55 cut spacing on V6; 416 of the 532 name a clock net against a neighbour or a rail, spread over the whole die (x from 3 to 198 um, y from 4 to 334 um); 55 name the cleared nets ``in_hdr[23]`` and ``in_data[32]``. Stopped
+   * - 4, as 3, and every routed net's non-default rule removed before the route (236 nets carry the tree builder's double-spacing rules; the global router had disabled them on nine nets to ease congestion, GRT-0273)
+     - 90 violations at 20% of iteration 0 where tries 1 to 3 had 267, and 130 at 60% where they had 483 to 489; still running when this record was written, and it cannot reach a routed top, its sign-off and the own checks in this session
 
 Open
 ----
 
 - ``eat_top:electrical`` stays open with the figures of the earlier record.
-- The incremental route is slow on this top: each iteration takes 30 to 40 minutes at 8 threads for 13 nets, and the violations (267 of them already in the first fifth of iteration 0, at the same point in every try) were not located, since no report was written before the run had to stop.
+- The incremental route is slow on this top: each iteration takes 30 to 40 minutes at 8 threads for 13 nets. Most of the violations that it met came from the clock nets' double-spacing rules judged on kept wires; try 4 removes those rules, and how many violations remain at its end is not known.
+- The next step: ``make top-final-reroute`` with ``REROUTE_CLEAR=net11640`` to its end (by its recipe while the RTL digest would restart the flow), then the GDS, ``signoff run`` in full and the own checks.
 - A pin without access point on an untouched net stopped the router once more (``g_ingress[0].u_fifo/g_entry[1].first_data[110]$_DFF_P_/SE``, a scan enable pin reached on M2). Its net, ``net11640``, had only two M1-to-M2 vias for 23 scan enable pins, which reach their M2 pin shapes directly. Why that pin lost its access point was not found.
 - The full route from guides (``make top-final-eco``'s way) took 137 minutes at 12 threads and changes every wire, so it was not started in this session.

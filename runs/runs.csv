@@ -55,4 +55,5 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-24,top-signoff-8,eat_top,f3273df,sign-off in full,+0.0098,,+0.0047,,0,89920,,after the second flavour ECO: gatesim; rtl; flat timing and every other check read pass; 3 west input buffers over the slew limit; SIGNOFF OPEN (size and electrical under their pending rows)
 2026-12-24,slice-synth-rtl-check,eat_slice,a7b0c18,synthesis,,,,,,,34796,make slice-synth on a clean clone of the RTL whose checks stop on scan_en: 27 cells fewer than the 34823 of the RTL before it (also rebuilt on a clean clone); all in u_cache; the layouts keep the earlier netlist
 2026-12-24,top-reroute-1,eat_top,23bca35 (earlier form without REROUTE_CLEAR),port reroute (stopped),,,,,,,,13 input port nets cleared and given straight M6 guides; router kept every other wire; first try stopped in iteration 0 on DRT-1231 (net11640 scan enable pin) with or without fillers; retry in the same session kept 483 violations: 1247 after iteration 0 then 1131 in iteration 1; stopped
-2026-12-24,top-reroute-2,eat_top,23bca35,port reroute (not finished),,,,,764,,,REROUTE_CLEAR=net11640: no DRT-1231; 764 violations after iteration 0 (39 min at 8 threads); 589 at 80% of iteration 1; still running at landing; final database unchanged
+2026-12-24,top-reroute-2,eat_top,23bca35,port reroute (stopped),,,,,532,,,REROUTE_CLEAR=net11640: no DRT-1231; 764 violations after iteration 0 (39 min at 8 threads) and 532 after iteration 1; 416 of them name a clock net (double-spacing rules on kept wires); stopped
+2026-12-24,top-reroute-3,eat_top,the commit that adds this row,port reroute (not finished),,,,,,,,REROUTE_CLEAR=net11640 and every routed net's non-default rule removed: 90 violations at 20% and 130 at 60% of iteration 0 (267 and 483 to 489 before); still running at landing; final database unchanged
