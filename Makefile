@@ -38,7 +38,10 @@ signoff-early: slice-place top-synth
 # Every level is rebuilt to GDS and repaired by ECO on sign-off's own extraction, then signed off, then held to the
 # targets that sign-off does not measure. The slice's router may leave nets of its ECO in violation, and those are
 # routed again. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
-# round of flavour swaps that changes no wire.
+# round of flavour swaps that changes no wire. The input port wires nearest the slew limit are then routed again on
+# the extraction of that result, and a second flavour round and a round of hold buffers, each on the extraction of the
+# rerouted top, answer the hold that the shorter wires take away. The flavour swaps change no wire, so both rounds
+# read the same extraction.
 signoff:
 	$(MAKE) slice-final
 	signoff run signoff/eat_slice.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice_eco
@@ -51,6 +54,11 @@ signoff:
 	$(MAKE) top-final-eco TOP_ECO_PARASITICS=$(BUILD)/signoff/eat_top_eco2/parasitics
 	signoff run signoff/eat_top.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top_eco3
 	$(MAKE) top-final-vt TOP_ECO_PARASITICS=$(BUILD)/signoff/eat_top_eco3/parasitics
+	signoff run signoff/eat_top.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top_eco4
+	$(MAKE) top-final-reroute TOP_ECO_PARASITICS=$(BUILD)/signoff/eat_top_eco4/parasitics
+	signoff run signoff/eat_top.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top_eco5
+	$(MAKE) top-final-vt TOP_ECO_PARASITICS=$(BUILD)/signoff/eat_top_eco5/parasitics
+	$(MAKE) top-final-hold TOP_ECO_PARASITICS=$(BUILD)/signoff/eat_top_eco5/parasitics
 	signoff run signoff/eat_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice
 	signoff run signoff/eat_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top
 	$(MAKE) flat-timing clock-tree scan-shift xcheck-layout ir-drop-shift ir-drop-shift-top

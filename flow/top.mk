@@ -24,7 +24,7 @@ TOP_SETUP := $(TOP_FLOW)/settings.tcl flow/common/checks.tcl flow/common/corners
   $(TOP_BUILD)/platform.tcl constraints/eat_top.sdc
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture \
-  top-final-eco top-final-vt top-final-reroute top-check-floorplan top-check-floorplan-cases FORCE
+  top-final-eco top-final-vt top-final-reroute top-final-hold top-check-floorplan top-check-floorplan-cases FORCE
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -169,6 +169,18 @@ top-final-reroute: $(TOP_BUILD)/final.odb
 	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,12_final_reroute,final_reroute)
 	for kind in odb def v spef; do \
 	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_reroute.$$kind; fi; \
+	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
+	done
+	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
+
+# HOLD BUFFERS
+# Inserts hold buffers on the routed top's endpoints below the hold margin on sign-off's extraction, routes only the
+# changed nets with every other wire kept, and puts the result in place of the final database, DEF, netlist and
+# extraction. The GDS then follows from it.
+top-final-hold: $(TOP_BUILD)/final.odb
+	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,13_final_hold,final_hold)
+	for kind in odb def v spef; do \
+	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_hold.$$kind; fi; \
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
 	done
 	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds

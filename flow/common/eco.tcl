@@ -132,6 +132,69 @@ proc eco_clear_all_wires {} {
   utl::info FLW 68 "ECO: the wires of all $count routed nets removed"
 }
 
+# GLOBAL ROUTE OF THE CHANGES
+# With incremental global routing open during repair, setup repair on the routed top stopped with GRT-0703 (no route
+# segment at a pin), with or without buffering; without it, every repair step ran. Incremental routing is therefore
+# opened only now. It routes again the nets of each cell that moves while it is open, so every new, resized or moved
+# cell, and every cell on a net whose pins changed, is moved by one site and back. eco_check_guides then stops the
+# run if any net is left without guides.
+proc eco_global_route_changes {cells pins} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  # Nets made before it opened are unknown to it, so each is made again, with the same name, type and pins.
+  set new_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $pins [$net getName]]} {
+      lappend new_nets $net
+    }
+  }
+  foreach net $new_nets {
+    set name [$net getName]
+    set iterms [$net getITerms]
+    $net rename ${name}_replaced
+    set copy [odb::dbNet_create $block $name]
+    $copy setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    odb::dbNet_destroy $net
+  }
+  utl::info FLW 93 "[llength $new_nets] new nets handed to incremental global routing"
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set touched $name $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      foreach iterm [$net getITerms] {
+        dict set touched [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  dict for {name inst} $touched {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    $inst setLocation $x $y
+  }
+  utl::info FLW 92 "[dict size $touched] cells of the changes handed to incremental global routing"
+  eco_clear_wires $cells $pins 0
+  global_route -end_incremental
+  eco_check_guides
+}
+
 # DETAILED ROUTE
 # A pin that the router still finds no access point on has its net's wires removed as well, and the route is
 # run again.
