@@ -56,3 +56,8 @@ Open
 - The next step: ``make top-final-reroute`` with ``REROUTE_CLEAR=net11640`` to its end (by its recipe while the RTL digest would restart the flow), then the GDS, ``signoff run`` in full and the own checks.
 - A pin without access point on an untouched net stopped the router once more (``g_ingress[0].u_fifo/g_entry[1].first_data[110]$_DFF_P_/SE``, a scan enable pin reached on M2). Its net, ``net11640``, had only two M1-to-M2 vias for 23 scan enable pins, which reach their M2 pin shapes directly. Why that pin lost its access point was not found.
 - The full route from guides (``make top-final-eco``'s way) took 137 minutes at 12 threads and changes every wire, so it was not started in this session.
+
+Follow-up
+---------
+
+Try 4's settings were run again from the start and ended with 0 violations; that run, its hold repair and its sign-off are recorded in ``runs/2026-12-25-port-reroute-hold.rst``.

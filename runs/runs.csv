@@ -57,3 +57,9 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-24,top-reroute-1,eat_top,23bca35 (earlier form without REROUTE_CLEAR),port reroute (stopped),,,,,,,,13 input port nets cleared and given straight M6 guides; router kept every other wire; first try stopped in iteration 0 on DRT-1231 (net11640 scan enable pin) with or without fillers; retry in the same session kept 483 violations: 1247 after iteration 0 then 1131 in iteration 1; stopped
 2026-12-24,top-reroute-2,eat_top,23bca35,port reroute (stopped),,,,,532,,,REROUTE_CLEAR=net11640: no DRT-1231; 764 violations after iteration 0 (39 min at 8 threads) and 532 after iteration 1; 416 of them name a clock net (double-spacing rules on kept wires); stopped
 2026-12-24,top-reroute-3,eat_top,the commit that adds this row,port reroute (not finished),,,,,,,,REROUTE_CLEAR=net11640 and every routed net's non-default rule removed: 90 violations at 20% and 130 at 60% of iteration 0 (267 and 483 to 489 before); still running at landing; final database unchanged
+2026-12-25,top-reroute-4,eat_top,92fb313,port reroute,,,-0.0142,,0,,,REROUTE_CLEAR=net11640 and the non-default rules removed; 0 violations after 4 iterations (287 55 54 0) in 37.8 min at 8 threads; the 13 buffers' slews 87 to 187 ps on the flow's extraction; hold on the flow's extraction from the 13 paths' shorter wires
+2026-12-25,top-vt-3,eat_top,92fb313,flavour ECO,,,,,,,,on sign-off's extraction of the reroute (build/signoff/eat_top_rr): 7 hold steps to R (4 input buffers and 3 spare registers); no setup or slew swap
+2026-12-25,top-slack-rr,eat_top,92fb313,sign-off slack and electrical,+0.01105,,-0.00381,,,,,signoff --only slack electrical: electrical items all pass (row eat_top:electrical stale); hold misses 3 endpoints at FF (spare_data[162] [170] [32]) and 1 at TT
+2026-12-25,top-hold-1,eat_top,8e455b3,hold buffers,+0.0067,0,+0.0047,,0,,,make top-final-hold by its recipe: 30 BUFx2 R hold buffers and 60 nets routed again with every other wire kept; 0 violations after 4 iterations (1278 75 42 0) in 44 min at 8 threads; figures on the flow's extraction
+2026-12-25,top-signoff-9,eat_top,8e455b3,sign-off in full,+0.010042,,+0.004653,,0,89922.68,,after the reroute the flavour ECO and the hold round: no pin over the slew or capacitance limits (worst 0.3051 ns at SS); SIGNOFF FAIL only on the stale pending row eat_top:electrical; size open
+2026-12-25,slice-rebuild-ms15,eat_slice,92fb313,detailed route and fill (stopped),-0.0136,-0.02665,-0.0037,,0,,,make signoff on a clean clone with 6 threads from the current RTL; 0 violations after 13 iterations in 89.5 min; stopped in the slice's ECO to free memory for the top's hold round
