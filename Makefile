@@ -41,7 +41,8 @@ signoff-early: slice-place top-synth
 # round of flavour swaps that changes no wire. The input port wires nearest the slew limit are then routed again on
 # the extraction of that result, and a second flavour round and a round of hold buffers, each on the extraction of the
 # rerouted top, answer the hold that the shorter wires take away. The flavour swaps change no wire, so both rounds
-# read the same extraction.
+# read the same extraction. A port reroute that finds no input wire near the slew limit, or a hold round that finds no
+# endpoint below its margin, writes nothing and keeps the final database as it is.
 #
 # Each ECO round and each sign-off run leaves a stamp in $(STEPS), so that an interrupted run goes on from the step
 # it was in. A round edits the final database in place and must not run twice on it. A slice or top that is built

@@ -166,11 +166,13 @@ top-final-vt: $(TOP_BUILD)/final.odb
 # the limit, keeping every other wire, and puts the result in place of the final database, DEF, netlist and
 # extraction. The GDS then follows from it.
 top-final-reroute: $(TOP_BUILD)/final.odb
+	rm -f $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.v $(TOP_BUILD)/eco.spef
 	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,12_final_reroute,final_reroute)
+	if [ ! -e $(TOP_BUILD)/eco.odb ]; then echo "final_reroute: nothing to change, final database kept"; exit 0; fi; \
 	for kind in odb def v spef; do \
 	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_reroute.$$kind; fi; \
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
-	done
+	done; \
 	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
 
 # HOLD BUFFERS
@@ -178,11 +180,13 @@ top-final-reroute: $(TOP_BUILD)/final.odb
 # changed nets with every other wire kept, and puts the result in place of the final database, DEF, netlist and
 # extraction. The GDS then follows from it.
 top-final-hold: $(TOP_BUILD)/final.odb
+	rm -f $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.v $(TOP_BUILD)/eco.spef
 	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,13_final_hold,final_hold)
+	if [ ! -e $(TOP_BUILD)/eco.odb ]; then echo "final_hold: nothing to change, final database kept"; exit 0; fi; \
 	for kind in odb def v spef; do \
 	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_hold.$$kind; fi; \
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
-	done
+	done; \
 	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
 
 # PICTURES

@@ -58,8 +58,10 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 120 "$added hold buffers added"
+# With no endpoint below the margin the round writes nothing, and make top-final-hold keeps the final database.
 if {$added == 0} {
-  utl::error FLW 121 "no endpoint below the hold margin: nothing to route"
+  utl::info FLW 121 "no endpoint below the hold margin: the final database stays as it is"
+  exit 0
 }
 
 eco_legalise $cells

@@ -53,8 +53,10 @@ proc report_port_slacks {chosen when} {
 }
 report_port_slacks $chosen before
 utl::info FLW 111 "[dict size $chosen] port nets routed again"
+# With no such port net the round writes nothing, and make top-final-reroute keeps the final database.
 if {[dict size $chosen] == 0} {
-  utl::error FLW 112 "no port net within $reroute_slew_margin% of its slew limit"
+  utl::info FLW 112 "no port net within $reroute_slew_margin% of its slew limit: the final database stays as it is"
+  exit 0
 }
 
 # GUIDES
