@@ -121,15 +121,20 @@ proc eco_check_guides {} {
   }
 }
 
-# Removes the wires of every signal and clock net; the guides stay.
-proc eco_clear_all_wires {} {
+# NON-DEFAULT RULES
+# Every routed net loses its non-default rule, so that the router judges kept wires by the default rules that
+# sign-off's checks apply; the wires stay as they are. The tree builder's double-spacing rules (CTS_NDR_*) sit on the
+# clock nets, and the global router had disabled some of them to ease congestion (GRT-0273); judged on kept wires
+# they made 416 of 532 violations in one try of the port reroute, over the whole die, far from the nets routed again.
+proc eco_drop_routed_rules {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
   }
-  utl::info FLW 68 "ECO: the wires of all $count routed nets removed"
+  utl::info FLW 118 "$count routed nets lose their non-default rules"
 }
 
 # GLOBAL ROUTE OF THE CHANGES

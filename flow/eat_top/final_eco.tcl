@@ -155,12 +155,16 @@ eco_global_route_changes $cells $pins
 write_db $::env(BUILD_DIR)/eco_placed.odb
 
 # DETAILED ROUTE
-# Every signal net is routed again from its guides. With the untouched nets' wires kept, the router's third iteration
-# reroutes some of them and stopped on a pin without access point (DRT-1231) each time: four tries, each on other pins
-# of untouched registers, and each try starts again from the first iteration (about 35 minutes at 8 threads).
-eco_clear_all_wires
+# Only the changed nets lack wires, and every other wire is kept, as in the port reroute and the hold round; the routed
+# nets lose their non-default rules first. Until 2026-12-24 this round removed every wire and routed all nets again
+# from their guides (about 135 minutes at 12 threads), since with the untouched wires kept the router's third
+# iteration had stopped on a pin without access point (DRT-1231) in four tries, each on other pins of untouched
+# registers. Those tries ran before the changes' global route was shared with the hold round and before the routed
+# nets' rules were dropped, which removed most of the port reroute's violations on kept wires. eco_detailed_route
+# clears the wire of a net with a blocked pin and starts again, up to four times.
+eco_drop_routed_rules
 set reports $::env(BUILD_DIR)/reports
-eco_detailed_route 20 $reports/10_eco_drc.rpt 2
+eco_detailed_route 20 $reports/10_eco_drc.rpt 4 1
 
 remove_loose_grid_vias
 

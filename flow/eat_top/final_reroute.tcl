@@ -147,19 +147,9 @@ if {[info exists ::env(REROUTE_CLEAR)]} {
     utl::info FLW 117 "$name routed again (REROUTE_CLEAR)"
   }
 }
-# 236 nets carry the tree builder's double-spacing rules (CTS_NDR_*), which the global router disabled on some to ease
-# congestion (GRT-0273, nine nets in the flow's global route). In the third try 416 of the 532 violations left after
-# the router's second iteration lay between a clock net and its neighbours, over the whole die, far from the cleared
-# nets. Every routed net therefore loses its non-default rule here, so that kept wires are judged by the default
-# rules that sign-off's checks apply; its wires stay as they are.
-set ndr_cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_cleared
-  }
-}
-utl::info FLW 118 "$ndr_cleared routed nets lose their non-default rules"
+# 236 nets carry the tree builder's double-spacing rules, and in the third try 416 of the 532 violations left after the
+# router's second iteration lay between a clock net and its neighbours, so eco_drop_routed_rules runs first.
+eco_drop_routed_rules
 eco_detailed_route 20 $reports/12_reroute_drc.rpt 3 1
 remove_loose_grid_vias
 
