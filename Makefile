@@ -57,7 +57,9 @@ signoff:
 	$(MAKE) $(STEPS)/slice_eco
 	$(MAKE) slice-abstract top-gds
 	$(MAKE) $(STEPS)/top_hold
-	$(MAKE) $(STEPS)/signoff_slice $(STEPS)/signoff_top
+	$(MAKE) $(STEPS)/signoff_slice
+	$(MAKE) $(STEPS)/top_flat_vt
+	$(MAKE) $(STEPS)/signoff_top
 	$(MAKE) flat-timing clock-tree scan-shift xcheck-layout ir-drop-shift ir-drop-shift-top
 	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_slice/final.odb
 	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_top/final.odb
@@ -102,7 +104,14 @@ $(STEPS)/signoff_slice: $(STEPS)/slice_eco
 	signoff run signoff/eat_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice
 	@mkdir -p $(@D); touch $@
 
-$(STEPS)/signoff_top: $(STEPS)/top_hold
+# The slice's views carry none of its derates, so the flat timing of both levels, on sign-off's extraction of the
+# top after its last round, chooses the flavour steps that paths into a slice need for hold.
+$(STEPS)/top_flat_vt: $(STEPS)/top_hold $(STEPS)/signoff_slice
+	signoff run signoff/eat_top.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top_eco6
+	$(MAKE) top-final-flat-vt FLAT_VT_SIGNOFF=$(BUILD)/signoff/eat_top_eco6
+	@mkdir -p $(@D); touch $@
+
+$(STEPS)/signoff_top: $(STEPS)/top_flat_vt
 	signoff run signoff/eat_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top
 	@mkdir -p $(@D); touch $@
 

@@ -161,6 +161,29 @@ top-final-vt: $(TOP_BUILD)/final.odb
 	done
 	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
 
+# FLAT HOLD FLAVOUR ECO
+# Steps the launching top registers of paths into a slice that the flat timing of both levels finds short of hold at
+# FF, in func and in shift, to a slower flavour, checks setup at SS on the stepped registers, and makes the swaps on
+# the routed database with no wire changed. It times the layout and extraction of the sign-off run in
+# FLAT_VT_SIGNOFF, which must be of the current final database. The slice's views carry none of its derates, which
+# is why the top's own rounds cannot see these paths.
+FLAT_VT_SIGNOFF ?= $(BUILD)/signoff/eat_top
+FLAT_VT_STA = BUILD_DIR=$(TOP_BUILD) TOP_SIGNOFF=$(FLAT_VT_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) \
+  sta -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/final_flat_vt.tcl
+top-final-flat-vt: $(TOP_BUILD)/final.odb
+	rm -f $(TOP_BUILD)/vt_swaps.txt $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.v
+	mkdir -p $(TOP_BUILD)/logs
+	set -o pipefail; for mode in func shift; do \
+	  PHASE=choose MODE=$$mode CORNER=fast $(FLAT_VT_STA) 2>&1 | tee $(TOP_BUILD)/logs/11_final_flat_vt_$$mode.log || exit 1; \
+	done
+	set -o pipefail; PHASE=check MODE=func CORNER=slow $(FLAT_VT_STA) 2>&1 | tee $(TOP_BUILD)/logs/11_final_flat_vt_check.log
+	if [ ! -s $(TOP_BUILD)/vt_swaps.txt ]; then echo "final_flat_vt: nothing to step, final database kept"; exit 0; fi; \
+	$(call TOP_OPENROAD,11_final_flat_vt_apply,final_vt_apply) && \
+	for kind in odb def v; do \
+	  mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_flat_vt.$$kind; \
+	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
+	done && $(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
+
 # PORT REROUTE
 # Routes again, from guides of their own, the west and east input wires whose slew on sign-off's extraction comes near
 # the limit, keeping every other wire, and puts the result in place of the final database, DEF, netlist and
