@@ -184,6 +184,21 @@ top-final-flat-vt: $(TOP_BUILD)/final.odb
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
 	done && $(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
 
+# The bad case steps the launching register of the flat timing's worst setup path at SS (+3.4 ps on the layout of
+# make signoff before this stage) from SL to R, which the setup check must refuse. It needs a routed layout and its
+# sign-off run, so it is not among the check cases that CI runs.
+top-final-flat-vt-case:
+	rm -rf $(BUILD)/flat_vt_case
+	mkdir -p $(BUILD)/flat_vt_case
+	cp tests/cases/flat_vt_bad_swaps.txt $(BUILD)/flat_vt_case/vt_swaps.txt
+	@if PHASE=check MODE=func CORNER=slow BUILD_DIR=$(BUILD)/flat_vt_case TOP_SIGNOFF=$(FLAT_VT_SIGNOFF) \
+		SLICE_SIGNOFF=$(SLICE_SIGNOFF) sta -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/final_flat_vt.tcl \
+		> $(BUILD)/flat_vt_case/check.log 2>&1; then \
+		echo "final_flat_vt.tcl passed a step that misses setup"; exit 1; fi; \
+	grep -E '^(FAIL|Error)' $(BUILD)/flat_vt_case/check.log; \
+	if grep -q '^FAIL  setup' $(BUILD)/flat_vt_case/check.log; then echo "final_flat_vt.tcl refused the step, as it must"; \
+	else echo "final_flat_vt.tcl failed for another reason"; exit 1; fi
+
 # PORT REROUTE
 # Routes again, from guides of their own, the west and east input wires whose slew on sign-off's extraction comes near
 # the limit, keeping every other wire, and puts the result in place of the final database, DEF, netlist and

@@ -89,6 +89,7 @@ It was run by hand in the clone, on the layout and extraction of the full sign-o
    FLAT VT CHECK PASS: 16 stepped registers meet setup in func at slow
 
 All 16 are ``SDFHx1`` registers of ``g_ingress[0]`` (1) and ``g_ingress[1]`` (15) feeding ``u_slice0`` and ``u_slice1``; each step gave 7 ps.
+Its setup check was seen to fail on a bad input: ``make top-final-flat-vt-case`` steps ``u_slice3/invalidate_now$_SDFF_PP0_``, the launch of the flat timing's worst setup path at SS, from SL to R (``tests/cases/flat_vt_bad_swaps.txt``), and the check refused it with ``FAIL  setup -from u_slice3/invalidate_now$_SDFF_PP0_: -66.1 ps``. That case ran on the sign-off folder of the layout with the 16 swaps, while the recipe's sign-off run was writing it, after its extraction had been written.
 The first two tries of the stage failed and were mended before this run: the timer's path objects were read after a later search had freed them (a crash), and the swap list named registers without the database's escaped brackets (``final_vt_apply.tcl`` stopped with FLW-0087).
 
 Where the run stands
