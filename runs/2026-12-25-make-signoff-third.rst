@@ -95,4 +95,22 @@ The first two tries of the stage failed and were mended before this run: the tim
 Where the run stands
 --------------------
 
-The top's sign-off run, the flat timing and the other project checks have not yet run on the layout with the 16 swaps; the figures above are from the layout before them.
+With the stamp set, the recipe ran the top's sign-off step again on the layout with the 16 swaps (``build/signoff/eat_top``, 43 minutes at 10 cores, beside a CI rehearsal):
+
+.. code-block:: text
+
+   SIGNOFF OPEN eat_top (not signed off): 29 passed; open: size; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=174.74 period_ns=1 setup_slack_ns=0.013459 hold_slack_ns=0.005222 ...
+
+- setup +13.5 ps at SS (``u_slice0/scan_out[2]`` to the output), +16.5 ps on registers; hold +7.5 ps at SS, +9.8 ps at TT, +5.2 ps at FF, the same in shift;
+- worst slew 0.316 ns at SS, no pin over; 0 DRC in the judged rules; IR drop 1.45% at 174.7 mW (estimates); size open under its row.
+
+The recipe was then stopped as its project checks began, and the same make targets were run by hand on that sign-off folder, with ``BUILD`` set to a side folder, from 23:28 UTC, beside the sign-off run's last checks (they need only its layout and extraction, written at 23:05):
+
+- ``make flat-timing``: PASS in both modes at SS and FF; setup +3.4 ps (func, SS, inside ``u_slice3``), hold +3.1 ps least (FF, ``g_ingress[1].u_fifo/cmd_tag[4]`` into ``u_slice1``); into ``u_slice0`` +3.3 ps, ``u_slice2`` +4.1 ps, ``u_slice3`` +11.3 ps.
+- ``make clock-tree``: the same figures as before the swaps; PASS.
+- ``make xcheck-layout``: PASS.
+- ``make cell-shares`` on the top: the same figures as before the swaps (the 16 swaps are L to R, which the SLVT share does not count); PASS.
+- ``make scan-shift`` and ``make ir-drop-shift-top``: their gate-level simulations had run for more than 25 minutes and had not ended when the session closed; no result.
+
+Not run: ``signoff run --record``, so ``runs/signoff.csv`` still holds the figures of the earlier layout (the record check of this run passed against them); ``make views``.
