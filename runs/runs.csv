@@ -68,4 +68,4 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-25,slice-ms17,eat_slice,32b9add,ECO and sign-off in full,+0.003436,,+0.00525,,0,,39281,make signoff from an empty build folder: route 0 violations after 13 iterations in 48.4 min at 12 threads and ECO as in slice-eco-ms16; the recipe's sign-off step ran SIGNOFF PASS eat_slice (28 passed; lock passed)
 2026-12-25,top-route-ms17,eat_top,32b9add (ECO scripts of d923b69),detailed route and fill,+0.04131,0,-0.0493,,0,90028,,make signoff from an empty build folder at 14 threads: every figure as in top-route-ms16; route 0 violations after 8 iterations in 136.2 min; stopped at the start of the first ECO round
 2026-12-25,top-eco-ms18,eat_top,93fab7a,ECO rounds and sign-off in full,+0.009937,,+0.005222,,0,89961,91148,make signoff went on at the top's first ECO round: two ECO rounds routing only the changed nets (0 violations after 7 and 4 iterations; 28.4 and 31.1 min at 12 threads); flavour ECO; port reroute; flavour ECO; hold round; signoff run: SIGNOFF OPEN eat_top on size alone; flat timing then FAIL with hold -2.9 ps at FF into u_slice1
-2026-12-25,top-flat-vt-ms18,eat_top,f0a8c57,flat hold flavour ECO and sign-off in full,+0.013459,,+0.005222,,0,89961,91148,make top-final-flat-vt stepped 16 launching registers L to R (flat hold into u_slice1 -2.9 to +3.1 ps); signoff run: SIGNOFF OPEN eat_top on size alone; flat timing PASS (setup +3.4 ps SS; hold +3.1 ps FF); scan flush and top shift IR drop not ended
+2026-12-25,top-flat-vt-ms18,eat_top,f0a8c57,flat hold flavour ECO and sign-off in full,+0.013459,,+0.005222,,0,89961,91148,make top-final-flat-vt stepped 16 launching registers L to R (flat hold into u_slice1 -2.9 to +3.1 ps); signoff run: SIGNOFF OPEN eat_top on size alone; flat timing PASS (setup +3.4 ps SS; hold +3.1 ps FF); scan flush PASS; top shift IR drop 0.231% PASS
