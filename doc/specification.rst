@@ -277,9 +277,11 @@ Miss table, line buffer and retire scheduler
 The miss table has one entry for each page that stalled commands need, with ``MISS_ENTRIES`` = 8 entries per slice (accepted 8 to 24), set at the first synthesis as the Sizes section gives.
 A stalled command takes an entry as follows:
 
-- A miss joins the joinable entry with its K, whether waiting or translated. If there is none, it opens a new entry in state waiting, which queues one miss request.
-- A hit whose class has stalled commands joins the joinable entry with its K. If there is none, it opens an entry in state translated with the translation it read, and sends no request.
-- At most one joinable entry exists for each K.
+- A miss joins the joinable entry with its K and set, whether waiting or translated. If there is none, it opens a new entry in state waiting, which queues one miss request.
+- A hit whose class has stalled commands joins the joinable entry with its K and set. If there is none, it opens an entry in state translated with the translation it read, and sends no request.
+- At most one joinable entry exists for each K and set.
+
+K leaves out VPN[7:2], so two pages of one slice can share K and differ only in their set.
 
 Entries are opened joinable.
 An entry stops being joinable when the ``invalidate`` pulse arrives, including an entry opened in that cycle, or when it receives a fault.

@@ -273,9 +273,9 @@ class Slice:
         self.slots_used = 0
         self.miss_requests = deque()
 
-    def open_entry(self, key):
+    def open_entry(self, key, set_index):
         for entry in self.entries.values():
-            if entry.joinable and entry.key == key:
+            if entry.joinable and entry.key == key and entry.set == set_index:
                 return entry
         return None
 
@@ -306,7 +306,7 @@ class Slice:
                 self.input.popleft()
                 progress = True
                 continue
-            entry = self.open_entry(key)
+            entry = self.open_entry(key, command.set)
             if entry is None:
                 state = "translated" if cached is not None else "waiting"
                 entry = self.allocate(key, command.set, state, cached)

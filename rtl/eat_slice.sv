@@ -95,6 +95,7 @@ module eat_slice #(
   logic                          fill_now_cacheable;
   logic [MISS_ENTRIES-1:0]       entry_valid;
   logic [MISS_ENTRIES-1:0][63:0] entry_tag;
+  logic [MISS_ENTRIES-1:0][5:0]  entry_set;
   logic [MISS_ENTRIES-1:0]       write_pending;
   logic                          fill_load;
   logic [ENTRY_BITS-1:0]         fill_load_entry;
@@ -164,6 +165,7 @@ module eat_slice #(
     .slot_set           (slot_set),
     .entry_valid        (entry_valid),
     .entry_tag          (entry_tag),
+    .entry_set          (entry_set),
     .allocate           (allocate),
     .allocate_entry     (append_entry),
     .head_ready         (head_ready),
@@ -259,7 +261,8 @@ module eat_slice #(
     .read_set           (read_set),
     .read_translation   (read_translation),
     .entry_valid        (entry_valid),
-    .entry_tag          (entry_tag)
+    .entry_tag          (entry_tag),
+    .entry_set          (entry_set)
   );
 
   eat_slice_retire #(

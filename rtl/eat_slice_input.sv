@@ -33,6 +33,7 @@ module eat_slice_input #(
 
   input  logic [MISS_ENTRIES-1:0]         entry_valid,
   input  logic [MISS_ENTRIES-1:0][63:0]   entry_tag,
+  input  logic [MISS_ENTRIES-1:0][5:0]    entry_set,
   input  logic                            allocate,
   input  logic [ENTRY_BITS-1:0]           allocate_entry,
 
@@ -170,28 +171,29 @@ module eat_slice_input #(
   end
 
   // JOIN MATCHES
-  // Each buffered command keeps the miss-table entries that hold its tag, so
+  // Each buffered command keeps the miss-table entries that hold its page, so
   // dispatch needs no wide compare. An entry allocated while the command
-  // waits is added when the two buffered tags are equal.
+  // waits is added when the two buffered pages are equal. K leaves out
+  // the set's VPN bits, so a page is matched by K and set together.
   logic [1:0][MISS_ENTRIES-1:0] slot_match;
   logic [MISS_ENTRIES-1:0]      arrival_match;
-  logic                         arrival_same_tag;
-  logic                         same_tag;  // both buffered tags equal
+  logic                         arrival_same_page;
+  logic                         same_page;  // both buffered pages equal
 
-  assign arrival_same_tag = input_tag == slot_tag[~write_pointer];
+  assign arrival_same_page = (input_tag == slot_tag[~write_pointer]) & (input_set == slot_set[~write_pointer]);
 
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_arrival_match
-    logic tag_equal;
+    logic page_equal;
     logic allocated_now;
 
-    assign tag_equal = entry_valid[entry] & (entry_tag[entry] == input_tag);
-    assign allocated_now = allocate & (allocate_entry == ENTRY_BITS'(entry)) & arrival_same_tag;
-    assign arrival_match[entry] = tag_equal | allocated_now;
+    assign page_equal = entry_valid[entry] & (entry_tag[entry] == input_tag) & (entry_set[entry] == input_set);
+    assign allocated_now = allocate & (allocate_entry == ENTRY_BITS'(entry)) & arrival_same_page;
+    assign arrival_match[entry] = page_equal | allocated_now;
   end
 
   always_ff @(posedge clk) begin
     if (arrival) begin
-      same_tag <= arrival_same_tag;
+      same_page <= arrival_same_page;
     end
   end
 
@@ -200,7 +202,7 @@ module eat_slice_input #(
       if (arrival && write_pointer == 1'(slot)) begin
         slot_match[slot] <= arrival_match;
       end else if (allocate) begin
-        slot_match[slot][allocate_entry] <= same_tag;
+        slot_match[slot][allocate_entry] <= same_page;
       end
     end
   end

@@ -48,7 +48,8 @@ module eat_slice_miss_table #(
   output logic [63:0]                     read_translation,
 
   output logic [MISS_ENTRIES-1:0]         entry_valid,
-  output logic [MISS_ENTRIES-1:0][63:0]   entry_tag
+  output logic [MISS_ENTRIES-1:0][63:0]   entry_tag,
+  output logic [MISS_ENTRIES-1:0][5:0]    entry_set
 );
 
   // FILL PORT REGISTER
@@ -187,7 +188,6 @@ module eat_slice_miss_table #(
   end
 
   // ENTRIES
-  logic [MISS_ENTRIES-1:0][5:0]  entry_set;
   logic [MISS_ENTRIES-1:0][63:0] entry_translation;
   logic [63:0]                   translation_write;
 
