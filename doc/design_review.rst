@@ -129,8 +129,8 @@ Second review
      - A chain passes from a ``pclk`` flop to a ``clk`` flop. With ``clk`` 300 ps later than ``pclk`` at the pins, the ``clk`` flop takes the new value and the chain loses a bit, and the opposite skew breaks crossings the other way. Static timing and the shift simulation assume aligned pins.
      - medium
      - Flops of each clock are grouped within a chain segment, with a lock-up latch at every change between ``pclk`` and ``clk``.
-     - rule in the specification; the top's segments carry the latches, not yet checked by the shift simulation
-     - Scan shift simulation through every chain, once scan is inserted
+     - rule in the specification; scan is built at both levels and the top's segments carry the latches
+     - the scan flush through all 32 chains of the routed netlists, with both clocks from one pin and no delays, so the 300 ps skew of this case is not simulated; shift-mode static timing at aligned pins
    * - 5
      - The synchroniser output falls at any point in the cycle, and the reset registers of slices and spine regions sample it near an edge. If the slice-to-top register is reset at edge 11 and egress at edge 12, the promised second beat is corrupt or missing.
      - high

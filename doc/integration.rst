@@ -34,15 +34,16 @@ Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted and released at any time relative to either clock.
-Each enters a synchroniser inside the block, so a pulse of any length is seen.
+Each enters a synchroniser inside the block.
 
 - The edges at which the block enters and leaves reset are given in the Resets section of :doc:`interface`. Both clocks must run while their resets are asserted, because every flop but the synchronisers is reset synchronously.
 - Assert ``rst_n`` and ``presetn`` together at power-on, and hold both low together for at least eight rising edges of ``clk`` and eight of ``pclk``.
 - Assert both together whenever the egress receiver is reset. Only the two resets together drop an owed second egress beat. ``rst_n`` alone keeps it valid until the receiver takes it, so that a receiver that stays out of reset never sees a cut command.
+- Whenever both resets are low at once, in either order, the owed beat is dropped, so overlap them only when the egress receiver is reset too.
 - Reset the IOMMU's walk port for this block whenever ``rst_n`` is asserted. The block drops every walk in flight at a core reset and must never see a response to a walk issued before it, because a new walk may reuse the same tag.
 - Reset the ingress sender with ``rst_n`` as well. A sender that finishes a command across a core reset sends its second beat as the block's first beat after reset, which the block processes as a first beat and counts as a framing error.
 
-``presetn`` alone leaves translation running. ``rst_n`` alone makes every APB access complete with ``pslverr`` until the core domain has left reset.
+``presetn`` alone leaves translation running. ``rst_n`` alone makes an APB access complete with ``pslverr`` when it is in progress or starts between the third rising edge of ``pclk`` after ``rst_n`` falls and the sixth after it rises.
 
 Port budgets
 ------------

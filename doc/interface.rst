@@ -197,6 +197,8 @@ A walk request is two beats on ``walk_req_data``:
      - 63:36
      - zero
 
+The two beats of a request may have idle cycles between them.
+
 A walk response is one beat on ``walk_rsp_data``:
 
 .. list-table::
@@ -237,11 +239,12 @@ Every command to one portal therefore keeps its order.
 The order between commands that differ in slice or class is free, so a hit may overtake a command that waits for a walk.
 
 Two or more commands to one page that miss together share one walk.
+A miss joins a walk in flight for its page unless an invalidation was written after the walk's first command was accepted.
 A walk-cache hit answers a miss without a walk.
-Faults are never cached, so the next command to a faulted page walks again.
+Faults are never cached, so a command to a faulted page accepted 20 or more cycles after the fault response was taken walks again.
 
 Without contention a hit's first egress beat is taken 12 cycles after its header, with ``out_ready`` high.
-Hits spread over portals are taken at one command every two cycles.
+Hits spread evenly over the four slices are taken at one command every two cycles.
 
 Invalidation
 ------------
@@ -260,6 +263,7 @@ Registers
 The APB port takes accesses of 32 bits at word addresses.
 Every access is passed to the core domain and back, so ``pready`` stays low for several ``pclk`` cycles (about five at the specified clocks).
 An access to an unmapped address completes with ``pslverr`` high, reads zero and has no effect.
+An address whose bits 1:0 are not zero is unmapped.
 A write to a read-only register is ignored without an error.
 
 .. list-table::
@@ -303,20 +307,23 @@ A write to a read-only register is ignored without an error.
      - RO
      - bits 15:0 responses with an unknown tag, bits 31:16 framing errors, each saturating, reset 0
 
+Bits not named in the table read as zero.
 Every register and counter is in the core domain and is reset by ``rst_n``.
+A read returns the registers as they stand when the core domain takes the access, which includes every response and beat taken at the ports at least 30 core cycles before the access started.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronised inside the block.
 The block enters reset within five rising edges of its clock after the reset pin falls, and leaves it within eight rising edges after the pin rises.
+Hold ``rst_n`` low for at least eight rising edges of ``clk`` and three of ``pclk``, and ``presetn`` for at least three rising edges of ``pclk``.
 
 ``rst_n`` alone:
 
 - ``in_ready``, ``walk_req_valid`` and ``walk_rsp_ready`` are low during reset.
 - ``out_valid`` is low during reset, except that a second egress beat owed for a first beat already taken stays valid, with its data, until it is taken.
 - Every command inside the block is lost, every walk in flight is dropped, the caches are empty and the registers return to their reset values.
-- An APB access during a core reset, or one that a core reset interrupts, completes with ``pslverr`` high and no effect.
+- The APB side treats the core as in reset from the third rising edge of ``pclk`` after ``rst_n`` falls until the sixth after it rises. An APB access in progress or started in that time completes with ``pslverr`` high and no effect.
 - An APB access held across a short core reset is never performed after it.
 
 ``presetn`` alone:

@@ -135,3 +135,4 @@ Timing
 ------
 
 Within the top, ``invalidate`` reaches a slice in fewer cycles than a command takes from ingress to its lookup, so a command accepted after an invalidation always looks up after it.
+A command whose first quarter arrives with the ``invalidate`` pulse may use either side of it, and a fill that arrives with the pulse is marked by it.

@@ -312,7 +312,8 @@ The macros have one write enable and no bit mask, so a fill that changes one way
 - Lookups and fills to that set wait between the read and the write.
 
 The way is the one that already holds K, else the lowest invalid way, else the way under the set's replacement pointer, which then advances by one.
-The walk cache fills in the same way with two ways and one pointer bit per set, except that its pointer moves to the other way on every fill, so it always names the way written less recently.
+The walk cache fills in the same way with two ways and one pointer bit per set, except that its pointer is set to the way not written on every fill, so it always names the way written less recently.
+Every replacement pointer resets to way 0.
 Invalidation leaves the pointers as they are.
 
 The slice applies an answer to its miss-table entry at once and queues the cache write in a fill queue of eight.
@@ -579,11 +580,11 @@ Pins
    * - north
      - IOMMU walk request and response
      - 196
-     - M4 over the spine between the walk-cache macros, 19 um
+     - M5 and M7 over the spine, across its 87.6 um width less 3 um at each end
    * - south
      - APB, scan, ``clk``, ``rst_n``
      - 150
-     - M4 over the spine, 15 um, ``clk`` at the spine's centre line
+     - M5 and M7 over the spine, across its width less 3 um at each end, ``clk`` on M5 at the spine's centre line
 
 The west and east pins cannot be registered beside them, because only the channel mouth belongs to the top there.
 Their wires run on M6 over the slices to registers at the spine edge, about 115 um, which costs about 10 ps of the 550 ps left inside the block for ingress and the 600 ps for egress.
@@ -679,7 +680,9 @@ Every chain is then F_top/32 + F_slice/8 long to within one flop, whatever the r
 - The ``pclk`` flops of a segment are grouped together, and a lock-up latch sits at every change between ``pclk`` and ``clk``. It is a low-transparent latch (``DLLx1``) clocked by the clock of the flop before it, so a chain tolerates skew of nearly half the shift period (5 ns) either way between the ``clk`` and ``pclk`` pins.
 - ASAP7 scan flops have only an inverted output, so each chain's inversion parity is recorded with the scan netlist.
 
-Scan is inserted after synthesis and is not built yet. The rule above binds that work.
+Scan is inserted after synthesis at both levels, as above.
+The scan flush (``make scan-shift``) shifts through all 32 chains of the routed netlists and checks that every chain passes its pattern and that the chains' lengths agree.
+It drives ``clk`` and ``pclk`` from one pin without delays, so skew between the two pins is not simulated.
 
 Sizes
 -----
