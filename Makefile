@@ -8,7 +8,7 @@ THREADS ?= 8
 
 BUILD := build
 
-.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff clean
+.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-side signoff-top-side clean
 
 all: test
 
@@ -36,8 +36,9 @@ signoff-early: slice-place top-synth
 
 # FULL SIGN-OFF
 # Every level is rebuilt to GDS and repaired by ECO on sign-off's own extraction, then signed off, then held to the
-# targets that sign-off does not measure. The slice's router may leave nets of its ECO in violation, and those are
-# routed again. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
+# targets that sign-off does not measure. Once the slice is globally routed, its early views let the top be laid out
+# while the slice is routed and repaired, each side with its own threads. The slice's router may leave nets of its ECO
+# in violation, and those are routed again. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
 # round of flavour swaps that changes no wire. The input port wires nearest the slew limit are then routed again on
 # the extraction of that result, and a second flavour round and a round of hold buffers, each on the extraction of the
 # rerouted top, answer the hold that the shorter wires take away. The flavour swaps change no wire, so both rounds
@@ -52,10 +53,12 @@ STEPS := $(BUILD)/signoff_steps
 SLICE_FINAL_DIGEST := $(BUILD)/eat_slice/final.sum
 TOP_FINAL_DIGEST := $(BUILD)/eat_top/final.digest
 
+SLICE_THREADS ?= $(THREADS)
+
 signoff:
-	$(MAKE) slice-final
-	$(MAKE) $(STEPS)/slice_eco
-	$(MAKE) slice-abstract top-gds
+	$(MAKE) slice-early-views
+	$(MAKE) -j2 signoff-slice-side signoff-top-side
+	$(MAKE) top-gds
 	$(MAKE) $(STEPS)/top_hold
 	$(MAKE) $(STEPS)/signoff_slice
 	$(MAKE) $(STEPS)/top_flat_vt
@@ -63,6 +66,16 @@ signoff:
 	$(MAKE) flat-timing clock-tree scan-shift xcheck-layout ir-drop-shift ir-drop-shift-top
 	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_slice/final.odb
 	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_top/final.odb
+
+signoff-slice-side:
+	$(MAKE) slice-final THREADS=$(SLICE_THREADS)
+	$(MAKE) $(STEPS)/slice_eco THREADS=$(SLICE_THREADS)
+	$(MAKE) slice-abstract THREADS=$(SLICE_THREADS)
+
+# The top's side takes the slice's global route as it stands, so that the two sides never both refresh the slice's
+# stage digests.
+signoff-top-side:
+	$(MAKE) top-final -o $(SLICE)/8_groute.odb
 
 $(STEPS)/slice_eco: $(SLICE_FINAL_DIGEST)
 	signoff run signoff/eat_slice.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice_eco
@@ -131,6 +144,6 @@ views: signoff
 clean:
 	rm -rf $(BUILD)/*
 
-# The top's synthesis reads the slice's abstract views.
-$(BUILD)/eat_top/synth.digest: $(BUILD)/eat_slice/eat_slice.lef $(BUILD)/eat_slice/eat_slice_slow.lib $(BUILD)/eat_slice/eat_slice_typical.lib \
-  $(BUILD)/eat_slice/eat_slice_fast.lib
+# The top's synthesis reads the slice's early views.
+$(BUILD)/eat_top/synth.digest: $(SLICE_EARLY)/eat_slice.lef $(SLICE_EARLY)/eat_slice_slow.lib $(SLICE_EARLY)/eat_slice_typical.lib \
+  $(SLICE_EARLY)/eat_slice_fast.lib

@@ -1,6 +1,7 @@
 # EAT_SLICE IMPLEMENTATION
 
 SLICE ?= $(BUILD)/eat_slice
+SLICE_EARLY ?= $(SLICE)/early
 SLICE_FILES ?= rtl/slice.f
 SLICE_CONFIG := flow/eat_slice/config.mk
 SLICE_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' $(SLICE_FILES) 2>/dev/null)
@@ -22,7 +23,7 @@ SLICE_LOG = 2>&1 | tee $(SLICE)/logs/$(1).log
 SLICE_TCL := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl \
 	constraints/eat_slice.sdc $(SLICE)/platform.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-abstract slice-picture slice-estimates \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-abstract slice-early-views slice-picture slice-estimates \
 	check-floorplan slice-check-floorplan slice-check-final slice-check-flow-faults check-floorplan-cases slice-force
 
 slice-synth: $(SLICE)/1_synth.v
@@ -36,6 +37,8 @@ slice-groute: $(SLICE)/8_groute.odb
 slice-route: $(SLICE)/9_route.odb
 slice-final: $(SLICE)/final.odb $(SLICE)/final.gds
 slice-abstract: $(SLICE)/eat_slice.lef $(SLICE)/eat_slice_slow.lib $(SLICE)/eat_slice_typical.lib $(SLICE)/eat_slice_fast.lib
+slice-early-views: $(SLICE_EARLY)/eat_slice.lef $(SLICE_EARLY)/eat_slice_slow.lib $(SLICE_EARLY)/eat_slice_typical.lib \
+	$(SLICE_EARLY)/eat_slice_fast.lib
 slice-picture: $(SLICE)/eat_slice_place.png $(if $(wildcard $(SLICE)/final.odb),$(SLICE)/eat_slice_route.png)
 
 # A stage's checksum file is rewritten only when the content of an input changes, so a stage reruns on content alone.
@@ -184,10 +187,23 @@ $(SLICE)/abstract.sdc: constraints/eat_slice.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE)/eat_slice.lef: $(SLICE_VIEW_SOURCE) flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
-	$(call SLICE_OPENROAD,abstract_lef,slow,VIEWS=lef STAGE=$(SLICE_VIEW_STAGE)) flow/eat_slice/abstract.tcl $(call SLICE_LOG,abstract_lef)
+	$(call SLICE_OPENROAD,abstract_lef,slow,VIEWS=lef STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE)) flow/eat_slice/abstract.tcl \
+		$(call SLICE_LOG,abstract_lef)
 
 $(SLICE)/eat_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
-	$(call SLICE_OPENROAD,abstract_$*,$*,VIEWS=lib STAGE=$(SLICE_VIEW_STAGE)) flow/eat_slice/abstract.tcl $(call SLICE_LOG,abstract_$*)
+	$(call SLICE_OPENROAD,abstract_$*,$*,VIEWS=lib STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE)) flow/eat_slice/abstract.tcl \
+		$(call SLICE_LOG,abstract_$*)
+
+# The top is laid out against early views from the slice's global route, so that both levels are built side by side.
+# The top's ECO rounds and both sign-off runs then read the final views above. The slice routes signals on M1 to M5
+# only, which its grid already occupies at global route, so the early abstract has the final one's obstructions.
+$(SLICE_EARLY)/eat_slice.lef: $(SLICE)/8_groute.odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
+	$(call SLICE_OPENROAD,early_abstract_lef,slow,VIEWS=lef STAGE=8_groute VIEW_DIR=$(SLICE_EARLY)) flow/eat_slice/abstract.tcl \
+		$(call SLICE_LOG,early_abstract_lef)
+
+$(SLICE_EARLY)/eat_slice_%.lib: $(SLICE)/8_groute.odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
+	$(call SLICE_OPENROAD,early_abstract_$*,$*,VIEWS=lib STAGE=8_groute VIEW_DIR=$(SLICE_EARLY)) flow/eat_slice/abstract.tcl \
+		$(call SLICE_LOG,early_abstract_$*)
 
 # PICTURES
 # Each picture is reduced to 16 colours to stay small enough to keep beside the run records.

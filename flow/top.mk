@@ -1,6 +1,7 @@
 TOP_BUILD := $(BUILD)/eat_top
 TOP_FLOW := flow/eat_top
-SLICE_ABSTRACT ?= $(BUILD)/eat_slice
+SLICE_ABSTRACT ?= $(SLICE_EARLY)
+TOP_SIGNOFF_VIEWS := $(abspath $(SLICE))
 TOP_FILELIST ?= rtl/top.f
 SLICE_FILELIST ?= rtl/slice.f
 TOP_ORFS_WORK := $(abspath $(TOP_BUILD)/orfs)
@@ -15,7 +16,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath
 
 TOP_KIT_VARIABLES := PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES PLACE_SITE \
   MAKE_TRACKS SET_RC_TCL TAP_CELL_NAME TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT RCX_RULES
-TOP_OPENROAD = set -o pipefail; BUILD_DIR=$(TOP_BUILD) CORNERS="slow fast" /usr/bin/time -f '%e s' \
+TOP_OPENROAD = set -o pipefail; BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(or $(3),$(abspath $(SLICE_ABSTRACT))) CORNERS="slow fast" /usr/bin/time -f '%e s' \
   -o $(TOP_BUILD)/logs/$(1).time openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/$(2).tcl \
   2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 
@@ -89,10 +90,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.digest
 
 # KIT FILES FOR THE OPENROAD STAGES
 # The slow corner gets the slice's slow view and the fast corner its fast one. The SRAMs have one view for both.
+# The layout stages read the slice's early views and the ECO rounds its final ones, as each run's SLICE_VIEWS says.
 $(TOP_BUILD)/platform.tcl: $(TOP_BUILD)/synth.digest
 	$(TOP_ORFS) -s $(addprefix print-,$(TOP_KIT_VARIABLES)) | sed -E 's/^([A-Z_]+): *(.*)$$/set env(\1) {\2}/' > $@.new
-	echo 'set env(SLOW_LIB_FILES) [list {*}$$env(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(abspath $(SLICE_ABSTRACT))/eat_slice_slow.lib]' >> $@.new
-	echo 'set env(FAST_LIB_FILES) [list {*}$$env(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(abspath $(SLICE_ABSTRACT))/eat_slice_fast.lib]' >> $@.new
+	echo 'set env(SLOW_LIB_FILES) [list {*}$$env(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$env(SLICE_VIEWS)/eat_slice_slow.lib]' >> $@.new
+	echo 'set env(FAST_LIB_FILES) [list {*}$$env(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$env(SLICE_VIEWS)/eat_slice_fast.lib]' >> $@.new
 	mv $@.new $@
 
 # OPENROAD STAGES
@@ -130,11 +132,11 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
 # GDS
 # The kit's merge script finds its LEFs from the DEF's folder, so the DEF is streamed from the ORFS results. The
 # walk-cache SRAMs have no layout of their own and stay empty cells; the slices come from their own GDS.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_ABSTRACT)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE)/final.gds
 	mkdir -p $(TOP_ORFS_RESULTS)
 	cp $< $(TOP_ORFS_RESULTS)/6_final.def
 	$(TOP_ORFS) do-klayout_tech do-klayout do-gds-merged GDS_ALLOW_EMPTY='fakeram.*' \
-	  ADDITIONAL_GDS=$(abspath $(SLICE_ABSTRACT))/final.gds 2>&1 | tee $(TOP_BUILD)/logs/10_gds.log
+	  ADDITIONAL_GDS=$(abspath $(SLICE))/final.gds 2>&1 | tee $(TOP_BUILD)/logs/10_gds.log
 	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $@
 
 # FINAL ECO
@@ -142,7 +144,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_ABSTRACT)/final.gds
 # DEF and netlist. The GDS then follows from it.
 TOP_ECO_PARASITICS ?= $(BUILD)/signoff/eat_top/parasitics
 top-final-eco: $(TOP_BUILD)/final.odb
-	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,10_final_eco,final_eco)
+	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,10_final_eco,final_eco,$(TOP_SIGNOFF_VIEWS))
 	for kind in odb def v spef; do \
 	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_eco.$$kind; fi; \
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
@@ -153,8 +155,8 @@ top-final-eco: $(TOP_BUILD)/final.odb
 # Swaps cells of the routed top between the kit's threshold-voltage flavours on sign-off's extraction, with no wire
 # changed, and puts the result in place of the final database, DEF and netlist. The extraction stays the final one.
 top-final-vt: $(TOP_BUILD)/final.odb
-	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,11_final_vt,final_vt)
-	$(call TOP_OPENROAD,11_final_vt_apply,final_vt_apply)
+	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,11_final_vt,final_vt,$(TOP_SIGNOFF_VIEWS))
+	$(call TOP_OPENROAD,11_final_vt_apply,final_vt_apply,$(TOP_SIGNOFF_VIEWS))
 	for kind in odb def v; do \
 	  mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_vt.$$kind; \
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
@@ -178,7 +180,7 @@ top-final-flat-vt: $(TOP_BUILD)/final.odb
 	done
 	set -o pipefail; PHASE=check MODE=func CORNER=slow $(FLAT_VT_STA) 2>&1 | tee $(TOP_BUILD)/logs/11_final_flat_vt_check.log
 	if [ ! -s $(TOP_BUILD)/vt_swaps.txt ]; then echo "final_flat_vt: nothing to step, final database kept"; exit 0; fi; \
-	$(call TOP_OPENROAD,11_final_flat_vt_apply,final_vt_apply) && \
+	$(call TOP_OPENROAD,11_final_flat_vt_apply,final_vt_apply,$(TOP_SIGNOFF_VIEWS)) && \
 	for kind in odb def v; do \
 	  mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_flat_vt.$$kind; \
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
@@ -205,7 +207,7 @@ top-final-flat-vt-case:
 # extraction. The GDS then follows from it.
 top-final-reroute: $(TOP_BUILD)/final.odb
 	rm -f $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.v $(TOP_BUILD)/eco.spef
-	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,12_final_reroute,final_reroute)
+	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,12_final_reroute,final_reroute,$(TOP_SIGNOFF_VIEWS))
 	if [ ! -e $(TOP_BUILD)/eco.odb ]; then echo "final_reroute: nothing to change, final database kept"; exit 0; fi; \
 	for kind in odb def v spef; do \
 	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_reroute.$$kind; fi; \
@@ -219,7 +221,7 @@ top-final-reroute: $(TOP_BUILD)/final.odb
 # extraction. The GDS then follows from it.
 top-final-hold: $(TOP_BUILD)/final.odb
 	rm -f $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.v $(TOP_BUILD)/eco.spef
-	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,13_final_hold,final_hold)
+	export ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)); $(call TOP_OPENROAD,13_final_hold,final_hold,$(TOP_SIGNOFF_VIEWS))
 	if [ ! -e $(TOP_BUILD)/eco.odb ]; then echo "final_hold: nothing to change, final database kept"; exit 0; fi; \
 	for kind in odb def v spef; do \
 	  if [ -e $(TOP_BUILD)/final.$$kind ]; then mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/pre_hold.$$kind; fi; \

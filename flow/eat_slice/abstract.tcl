@@ -18,9 +18,10 @@ if {$::env(STAGE) eq "final"} {
 }
 
 # VIEWS
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 if {$::env(VIEWS) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/eat_slice.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/eat_slice.lef
 } else {
-  write_timing_model -library_name eat_slice_$::env(CORNERS) -cell_name eat_slice \
-    $::env(BUILD_DIR)/eat_slice_$::env(CORNERS).lib
+  write_timing_model -library_name eat_slice_$::env(CORNERS) -cell_name eat_slice $view_dir/eat_slice_$::env(CORNERS).lib
 }

@@ -3,7 +3,7 @@ export DESIGN_NAME = eat_top
 export DESIGN_NICKNAME = eat_top
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/eat_slice
+SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/eat_slice/early
 
 # SOURCES
 # The slice RTL is read only so that slang can elaborate the top, and eat_slice is then a black box with its abstract.
