@@ -197,13 +197,16 @@ $(SLICE)/eat_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/eat_slice/abstract.tcl $(SLI
 # The top is laid out against early views from the slice's global route, so that both levels are built side by side.
 # The top's ECO rounds and both sign-off runs then read the final views above. The slice routes signals on M1 to M5
 # only, which its grid already occupies at global route, so the early abstract has the final one's obstructions.
-$(SLICE_EARLY)/eat_slice.lef: $(SLICE)/8_groute.odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
-	$(call SLICE_OPENROAD,early_abstract_lef,slow,VIEWS=lef STAGE=8_groute VIEW_DIR=$(SLICE_EARLY)) flow/eat_slice/abstract.tcl \
-		$(call SLICE_LOG,early_abstract_lef)
+# CI takes them from placement, since it only synthesises the top.
+SLICE_EARLY_STAGE ?= 8_groute
 
-$(SLICE_EARLY)/eat_slice_%.lib: $(SLICE)/8_groute.odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
-	$(call SLICE_OPENROAD,early_abstract_$*,$*,VIEWS=lib STAGE=8_groute VIEW_DIR=$(SLICE_EARLY)) flow/eat_slice/abstract.tcl \
-		$(call SLICE_LOG,early_abstract_$*)
+$(SLICE_EARLY)/eat_slice.lef: $(SLICE)/$(SLICE_EARLY_STAGE).odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
+	$(call SLICE_OPENROAD,early_abstract_lef,slow,VIEWS=lef STAGE=$(SLICE_EARLY_STAGE) VIEW_DIR=$(SLICE_EARLY)) \
+		flow/eat_slice/abstract.tcl $(call SLICE_LOG,early_abstract_lef)
+
+$(SLICE_EARLY)/eat_slice_%.lib: $(SLICE)/$(SLICE_EARLY_STAGE).odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
+	$(call SLICE_OPENROAD,early_abstract_$*,$*,VIEWS=lib STAGE=$(SLICE_EARLY_STAGE) VIEW_DIR=$(SLICE_EARLY)) \
+		flow/eat_slice/abstract.tcl $(call SLICE_LOG,early_abstract_$*)
 
 # PICTURES
 # Each picture is reduced to 16 colours to stay small enough to keep beside the run records.
