@@ -205,6 +205,96 @@ class TranslationTest(unittest.TestCase):
             self.assertEqual(cached.ppn, 0x300 + index)
 
 
+class PagesOfOneKeyTest(unittest.TestCase):
+    """Pages whose VPNs differ only in VPN[7:2] share K and slice, and each keeps its own translation."""
+
+    RID, PASID = 0x717B, 0x2C8B3
+    PAGE_A, PAGE_B = 0x1B5E0B244, 0x1B5E0B2AC  # slice 3, sets 53 and 15
+    OWN = {"A": (0xAAAA0, 0xA), "B": (0xBBBB0, 0xB)}
+
+    def answer_page(self, rid, pasid, vpn, name, fault=False):
+        ppn, host_pasid = self.OWN[name]
+        return {"kind": "response", "data": response_bits(0, ppn, host_pasid, 0x1, fault),
+                "page": (rid, pasid, vpn)}
+
+    def left_with(self, result):
+        return {e.sequence: (e.address >> 12, e.beats[0] & 0xFFFFF) for e in result.egress}
+
+    def assert_pair(self, rid, pasid, vpn_a, vpn_b):
+        a = Header.from_bits(header_bits(rid, pasid, vpn_a))
+        b = Header.from_bits(header_bits(rid, pasid, vpn_b))
+        self.assertEqual(a.key, b.key)
+        self.assertEqual(a.slice, b.slice)
+        self.assertNotEqual(a.set, b.set)
+        return a, b
+
+    def misses_while_first_walk_held(self, rid, pasid, vpn_a, vpn_b, fault=False):
+        # A misses and its walk is held; B and a second A miss while it is out; B's walk is answered first
+        self.assert_pair(rid, pasid, vpn_a, vpn_b)
+        return replay([command(rid, pasid, vpn_a, 0), command(rid, pasid, vpn_b, 0),
+                       command(rid, pasid, vpn_a, 5), command(rid, pasid, vpn_b, 9),
+                       self.answer_page(rid, pasid, vpn_b, "B"),
+                       self.answer_page(rid, pasid, vpn_a, "A", fault)])
+
+    def test_pair_hashes(self):
+        a, b = self.assert_pair(self.RID, self.PASID, self.PAGE_A, self.PAGE_B)
+        self.assertEqual((a.slice, a.set, b.set), (3, 53, 15))
+        self.assertEqual((a.address, b.address), (0x6D782C9100, 0x6D782CAB00))
+
+    def test_misses_leave_with_own_translation(self):
+        result = self.misses_while_first_walk_held(self.RID, self.PASID, self.PAGE_A, self.PAGE_B)
+        self.assertEqual(self.left_with(result), {0: self.OWN["A"], 1: self.OWN["B"], 2: self.OWN["A"],
+                                                  3: self.OWN["B"]})
+        self.assertEqual([w.vpn for w in result.walks], [self.PAGE_A, self.PAGE_B])
+        self.assertEqual(result.registers["ERROR_COUNT"], 0)
+
+    def test_fault_drops_only_its_own_page(self):
+        result = self.misses_while_first_walk_held(self.RID, self.PASID, self.PAGE_A, self.PAGE_B, fault=True)
+        self.assertEqual(self.left_with(result), {1: self.OWN["B"], 3: self.OWN["B"]})
+        self.assertEqual(sorted(d.sequence for d in result.drops), [0, 2])
+        self.assertEqual(result.registers["FAULT_COUNT"], 2)
+
+    def test_stalled_hit_leaves_with_own_translation(self):
+        # B is cached and a held walk of page C stalls B's class. B's hit arrives in that class while A's
+        # entry waits on A's walk, or after A's answer while A's command waits behind C
+        rid, pasid = self.RID, self.PASID
+        b = Header.from_bits(header_bits(rid, pasid, self.PAGE_B, 3))
+        vpn_c = page_in(b.slice, 7, 0x1234, rid=0x0100, pasid=0x00AA)
+        offset_c = b.portal_class ^ Header.from_bits(header_bits(0x0100, 0x00AA, vpn_c)).portal_class
+        self.assertEqual(Header.from_bits(header_bits(0x0100, 0x00AA, vpn_c, offset_c)).portal_class,
+                         b.portal_class)
+        # A's command waits in the same class, so that its entry stays open once translated
+        offset_a = b.portal_class ^ Header.from_bits(header_bits(rid, pasid, self.PAGE_A)).portal_class
+        for a_translated in (False, True):
+            with self.subTest(a_translated=a_translated):
+                events = [command(rid, pasid, self.PAGE_B, 1), self.answer_page(rid, pasid, self.PAGE_B, "B"),
+                          command(0x0100, 0x00AA, vpn_c, offset_c), command(rid, pasid, self.PAGE_A, offset_a)]
+                if a_translated:
+                    events.append(self.answer_page(rid, pasid, self.PAGE_A, "A"))
+                events.append(command(rid, pasid, self.PAGE_B, 3))
+                if not a_translated:
+                    events.append(self.answer_page(rid, pasid, self.PAGE_A, "A"))
+                events.append({"kind": "response", "data": response_bits(0, 0xCCCC0, 0xC),
+                               "page": (0x0100, 0x00AA, vpn_c)})
+                result = replay(events)
+                left = self.left_with(result)
+                self.assertEqual(left.get(3), self.OWN["B"])  # the stalled hit of B
+                self.assertEqual(left.get(2), self.OWN["A"])
+                self.assertEqual(left.get(1), (0xCCCC0, 0xC))
+                self.assertEqual([w.vpn for w in result.walks], [self.PAGE_B, vpn_c, self.PAGE_A])
+
+    def test_derived_pairs(self):
+        rng = random.Random(11)
+        for _ in range(40):
+            rid, pasid, vpn_a = rng.getrandbits(16), rng.getrandbits(20), rng.getrandbits(36)
+            vpn_b = vpn_a ^ (rng.randrange(1, 64) << 2)
+            with self.subTest(rid=rid, pasid=pasid, vpn_a=vpn_a, vpn_b=vpn_b):
+                result = self.misses_while_first_walk_held(rid, pasid, vpn_a, vpn_b)
+                self.assertEqual(self.left_with(result), {0: self.OWN["A"], 1: self.OWN["B"],
+                                                          2: self.OWN["A"], 3: self.OWN["B"]})
+                self.assertEqual(len(result.walks), 2)
+
+
 class ReplacementTest(unittest.TestCase):
 
     def test_slice_pointer_moves_on_eviction_only(self):

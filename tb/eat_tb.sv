@@ -855,6 +855,8 @@ module eat_tb;
     check_registers();
     fill_queue_backlog();
     check_registers();
+    pages_of_one_key();
+    check_registers();
   endtask
 
   // Every slice takes the same number of commands on held walks before the input stops: its 64
@@ -1183,6 +1185,196 @@ module eat_tb;
       cycles(60);
     end
     drain();
+  endtask
+
+  // PAGES OF ONE KEY
+  // K leaves out VPN[7:0], so two pages whose VPNs differ only in VPN[7:2] share K and slice and differ in set.
+  // Page B arrives while page A's entry is open, waiting on A's held walk or translated behind a held blocker of its
+  // class. A miss of B must walk for B's own VPN, and a stalled hit of B must not walk. Every command must leave with
+  // its own page's PPN and host PASID, and in rounds 16 to 23 the fault of A's walk may drop A's commands only.
+
+  function automatic page_t same_key_page(page_t page, logic [5:0] delta);
+    page_t other;
+    other = page;
+    other.vpn[7:2] = page.vpn[7:2] ^ delta;
+    return other;
+  endfunction
+
+  // Compares what the command left with against the page's translation in force, and names page A's too.
+  task automatic expect_page_translation(int unsigned serial, page_t page, page_t other, string what);
+    translation_t own;
+    translation_t theirs;
+    own = translation_of(page, version_of(page));
+    theirs = translation_of(other, version_of(other));
+    if (!sb.has_left(serial)) begin
+      fail($sformatf("%s: command %0d to page %h never left", what, serial, page));
+    end else if (sb.address_of[serial][51:12] != own.ppn || sb.host_pasid_of[serial] != own.host_pasid) begin
+      fail($sformatf("%s: command %0d to page %h left with PPN %h host PASID %h, its own are PPN %h host PASID %h (page %h has PPN %h host PASID %h)",
+                     what, serial, page, sb.address_of[serial][51:12], sb.host_pasid_of[serial], own.ppn,
+                     own.host_pasid, other, theirs.ppn, theirs.host_pasid));
+    end
+  endtask
+
+  task automatic pages_of_one_key();
+    string       failed_rounds;
+    int unsigned checked;
+    int unsigned failures;
+    failed_rounds = "";
+    checked = 0;
+    failures = 0;
+    for (int round = 0; round < 24; round++) begin
+      int unsigned errors_before;
+      page_t       a;
+      page_t       b;
+      page_t       blocker;
+      logic [5:0]  delta;
+      logic [5:0]  klass;
+      logic [5:0]  b_class;
+      int          slice;
+      int          mode;      // 0 B misses, A waiting; 1 B misses, A translated; 2 and 3 B a stalled hit
+      int          set;
+      bit          same;      // B in A's class
+      bit          faulty;    // A's walk faults
+      int unsigned tries;
+      int unsigned serial_a [$];
+      int unsigned serial_b [$];
+      longint      started;
+      string       what;
+      string       arrival;
+      string       entry_state;
+      string       answer;
+
+      errors_before = errors + sb.errors + u_iommu.errors;
+      if (round < 16) begin
+        mode = round % 4;
+        slice = (round + round / 4) % 4;
+        same = (round / 4) % 2;
+        faulty = 0;
+      end else begin
+        mode = 2 * (round % 2);
+        slice = (round / 2) % 4;
+        same = (round / 4) % 2;
+        faulty = 1;
+      end
+
+      // the pair, fixed in round 0 and else VPN[7:2] of a random page flipped
+      if (round == 0) begin
+        a.rid = 16'h717b;
+        a.pasid = 20'h2c8b3;
+        a.vpn = 36'h1b5e0b244;
+        b = a;
+        b.vpn = 36'h1b5e0b2ac;
+        slice = 3;
+        claim(a);
+        claim(b);
+        if (set_of(a) != 6'd53 || set_of(b) != 6'd15)
+          fail($sformatf("pages of one key: the bench's hashes put the fixed pair in sets %0d and %0d",
+                         set_of(a), set_of(b)));
+      end else begin
+        a = cached_page(slice);
+        tries = 0;
+        do begin
+          delta = 6'(1 + below(63));
+          b = same_key_page(a, delta);
+          tries++;
+        end while (!fits(b) && tries < 200);
+        claim(b);
+      end
+      if (page_key(a) != page_key(b) || slice_of(a) != slice_of(b) || slice_of(a) != 2'(slice) ||
+          set_of(a) == set_of(b))
+        fail($sformatf("pages of one key: pages %h and %h are not of one K and slice in two sets", a, b));
+      if (translation_of(a, 0) == translation_of(b, 0))
+        fail("pages of one key: the IOMMU model maps both pages alike");
+      arrival = (mode < 2) ? "misses" : "is a stalled hit";
+      entry_state = (mode % 2 == 0) ? "A's walk is held" : "A's entry is translated";
+      answer = faulty ? ", A's walk faults" : "";
+      what = $sformatf("pages of one key, round %0d (slice %0d, sets %0d and %0d, B %s while %s%s)", round, slice,
+                       set_of(a), set_of(b), arrival, entry_state, answer);
+      if (faulty)
+        set_fault(a, FAULT_BIT);
+
+      // B cached for the stalled hits
+      if (mode >= 2) begin
+        void'(send(b, 6'(below(64))));
+        drain();
+        if (u_iommu.walks_for(b) != 1)
+          fail($sformatf("%s: warming page B took %0d walks", what, u_iommu.walks_for(b)));
+      end
+
+      // a blocker holds class klass behind a walk, except in the rounds where A's walk alone is held
+      klass = (round == 0) ? class_of(a, 6'd0) : 6'(below(64));
+      if (mode != 0) begin
+        do
+          set = below(64);
+        while (set == int'(set_of(a)) || set == int'(set_of(b)));
+        blocker = page_at(slice, set);
+        hold_walk(blocker, klass, {what, ": blocking walk"});
+      end
+
+      // A opens its entry
+      started = cycle;
+      if (mode % 2 == 0) begin
+        u_iommu.page_hold[a] = 1;
+        serial_a.push_back(send(a, (round == 0) ? 6'd0 : offset_for(a, (mode == 2 && !same) ? klass + 6'd1 : klass)));
+        wait_walks(a, 1, 500, {what, ": walk of page A"});
+        cycles(14);
+      end else begin
+        u_iommu.page_latency[a] = 4;
+        serial_a.push_back(send(a, offset_for(a, klass)));
+        wait_walks(a, 1, 500, {what, ": walk of page A"});
+        cycles(30);
+        if (u_iommu.walking(a))
+          fail($sformatf("%s: page A's walk was not answered", what));
+      end
+
+      // B arrives, and a second command to each page follows once B is in
+      if (mode < 2) begin
+        b_class = same ? klass : klass + 6'(1 + below(63));
+        u_iommu.page_hold[b] = 1;
+        serial_b.push_back(send(b, (round == 0) ? 6'd0 : offset_for(b, b_class)));
+        wait_walks(b, 1, 300, {what, ": no walk request for page B"});
+        serial_a.push_back(send(a, 6'(below(64))));
+        serial_b.push_back(send(b, offset_for(b, b_class)));
+        cycles(20);
+        if (u_iommu.walks_for(a) != 1 || u_iommu.walks_for(b) != 1)
+          fail($sformatf("%s: pages A and B took %0d and %0d walks, expected one each", what,
+                         u_iommu.walks_for(a), u_iommu.walks_for(b)));
+        u_iommu.release_page(b);
+      end else begin
+        serial_b.push_back(send(b, offset_for(b, klass)));
+        cycles(30);
+        if (u_iommu.walks_for(b) != 1)
+          fail($sformatf("%s: the stalled hit of page B walked", what));
+      end
+
+      // A's answer, in round 0 at cycle 130 of the round, then the blocker's
+      while (cycle < started + 130)
+        @(negedge clk);
+      u_iommu.release_page(a);
+      cycles(30);
+      if (mode != 0)
+        u_iommu.release_page(blocker);
+      drain(3000);
+
+      foreach (serial_b[i])
+        expect_page_translation(serial_b[i], b, a, what);
+      foreach (serial_a[i])
+        if (faulty) begin
+          if (sb.has_left(serial_a[i]))
+            fail($sformatf("%s: command %0d to the faulted page A left", what, serial_a[i]));
+        end else begin
+          expect_page_translation(serial_a[i], a, b, what);
+        end
+      checked += serial_a.size() + serial_b.size();
+      if (errors + sb.errors + u_iommu.errors != errors_before) begin
+        failed_rounds = $sformatf("%s %0d", failed_rounds, round);
+        failures++;
+      end
+    end
+    if (failures != 0)
+      failed_rounds = {" (rounds", failed_rounds, ")"};
+    $display("NOTE pages of one key: 24 pairs, %0d commands checked, %0d rounds failed%s", checked, failures,
+             failed_rounds);
   endtask
 
   // INVALIDATION

@@ -35,6 +35,8 @@ module eat_tb_scoreboard
   longint      header_at [int unsigned];
   int unsigned latency [int unsigned];
   int unsigned version_used [int unsigned];
+  logic [51:0] address_of [int unsigned];     // out_addr of each command that left
+  logic [19:0] host_pasid_of [int unsigned];  // out_data[19:0] of its first beat
 
   bit          enabled = 0;  // set once the power-on reset has acted
   int unsigned errors = 0;
@@ -309,6 +311,8 @@ module eat_tb_scoreboard
           entry_t entry;
           int     version;
           entry = pending[serial];
+          address_of[serial] = out_addr;
+          host_pasid_of[serial] = out_data[19:0];
           version = find_version(entry, out_data[19:0], out_addr);
           if (version < 0) begin
             translation_t newest;
