@@ -2432,6 +2432,8 @@ module eat_tb;
 
     fault_beside_stalled_hit();
     check_registers();
+    fault_beside_every_slot();
+    check_registers();
   endtask
 
   // A stalled hit opens a translated entry and is written to the line buffer while another entry of the
@@ -2495,6 +2497,114 @@ module eat_tb;
         fail($sformatf("stalled hit in slice %0d was dropped with a fault answered %0d cycles after it", i / 7,
                        i % 7 - 1));
     expect_register(REG_FAULT_COUNT, faults + hits.size());
+  endtask
+
+  // The stalled hit and the fault answer of the sweep above, placed in every line-buffer slot of every slice.
+  // Each slot records the fault bit on its own, and that bit of the fill bus reaches all four slices, so the
+  // faults come from walks of the other slices and leave the slots of the slice under test to the hits.
+  task automatic fault_beside_every_slot();
+    int unsigned hits [$];
+    page_t       cached [$];
+    logic [31:0] faults;
+    bit          slave_error;
+    for (int slice = 0; slice < 4; slice++)
+      cached.push_back(cached_page(slice));
+    warm(cached);
+    read_register(REG_FAULT_COUNT, faults, slave_error);
+    for (int slice = 0; slice < 4; slice++) begin
+      page_t       faulty [$];
+      page_t       hit;
+      page_t       blocker;
+      page_t       first;
+      logic [5:0]  klass;
+      int unsigned first_serial;
+      int unsigned serial;
+      hit = cached[slice];
+      klass = below(64);
+      for (int i = 0; i < 6; i++)
+        faulty.push_back(held_fault(slice));
+
+      // slot 0, with the blocker in slot 1
+      first = blocker_page(slice, hit);
+      blocker = blocker_page(slice, hit);
+      u_iommu.page_hold[first] = 1;
+      first_serial = send(first, offset_for(first, klass + 6'd1));
+      hold_walk(blocker, klass, "blocking walk in slot 1");
+      u_iommu.release_page(first);
+      wait_left(first_serial, "command in slot 0");
+      cycles(10);
+      hit_beside_fault(hit, klass, faulty.pop_front(), serial);
+      hits.push_back(serial);
+      faulty.push_back(held_fault(slice));
+      cycles(8);
+      u_iommu.release_page(blocker);
+      wait_left(serial, "stalled hit in slot 0");
+      cycles(10);
+
+      // slots 1 to 63, with the blocker in slot 0
+      blocker = blocker_page(slice, hit);
+      hold_walk(blocker, klass, "blocking walk in slot 0");
+      cycles(10);
+      for (int slot = 1; slot < 64; slot++) begin
+        hit_beside_fault(hit, klass, faulty.pop_front(), serial);
+        hits.push_back(serial);
+        if (faulty.size() < 63 - slot)
+          faulty.push_back(held_fault(slice));
+        cycles(8);
+      end
+      u_iommu.release_page(blocker);
+      wait_left(serial, "stalled hits in slots 1 to 63");
+      cycles(10);
+    end
+    drain();
+    foreach (hits[i])
+      if (!sb.has_left(hits[i]))
+        fail($sformatf("stalled hit in slot %0d of slice %0d was dropped beside a fault of another slice",
+                       i % 64, i / 64));
+    expect_register(REG_FAULT_COUNT, faults + hits.size());
+  endtask
+
+  // A page of the slice outside the hit's set, so that its walk keeps the hit's class waiting.
+  function automatic page_t blocker_page(int slice, page_t hit);
+    int set;
+    do
+      set = below(64);
+    while (set == int'(set_of(hit)));
+    return page_at(slice, set);
+  endfunction
+
+  // A faulting page of another slice, with its command sent and its answer held.
+  function automatic page_t held_fault(int slice);
+    page_t page;
+    page = page_at((slice + 1 + int'(below(3))) % 4, below(64));
+    set_fault(page, FAULT_BIT);
+    u_iommu.page_hold[page] = 1;
+    void'(send(page, 6'(below(64))));
+    return page;
+  endfunction
+
+  // With the hit two cycles ahead of the fault answer, the answer is on the fill bus in the cycle the hit is
+  // written to the line buffer. The ingress must be idle as the hit is sent, or the hit falls behind.
+  task automatic hit_beside_fault(page_t hit, logic [5:0] klass, page_t faulty, output int unsigned serial);
+    wait_walks(faulty, 1, 500, "faulting walk");
+    fork
+      serial = send(hit, offset_for(hit, klass));
+      begin
+        cycles(2);
+        u_iommu.release_page(faulty);
+      end
+    join
+  endtask
+
+  task automatic wait_left(int unsigned serial, string what);
+    int unsigned waited;
+    waited = 0;
+    while (!sb.has_left(serial) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!sb.has_left(serial))
+      fail($sformatf("%s did not leave", what));
   endtask
 
   // FULL TABLES AND BACK-PRESSURE
