@@ -8,7 +8,7 @@ THREADS ?= 8
 
 BUILD := build
 
-.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-side signoff-top-side clean
+.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-route signoff-slice-eco signoff-top-place signoff-top-route clean
 
 all: test
 
@@ -36,8 +36,9 @@ signoff-early: slice-place top-synth
 
 # FULL SIGN-OFF
 # Every level is rebuilt to GDS and repaired by ECO on sign-off's own extraction, then signed off, then held to the
-# targets that sign-off does not measure. Once the slice is globally routed, its early views let the top be laid out
-# while the slice is routed and repaired, each side with its own threads. The slice's router may leave nets of its ECO
+# targets that sign-off does not measure. Once the slice is globally routed, its early views let the top be synthesised
+# and placed while the slice is routed, and its routed views let the top's tree be built and routed while the slice
+# is repaired, each side with its own threads. The slice's router may leave nets of its ECO
 # in violation, and those are routed again. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
 # round of flavour swaps that changes no wire. The input port wires nearest the slew limit are then routed again on
 # the extraction of that result, and a second flavour round and a round of hold buffers, each on the extraction of the
@@ -57,7 +58,8 @@ SLICE_THREADS ?= $(THREADS)
 
 signoff:
 	$(MAKE) slice-early-views
-	$(MAKE) -j2 signoff-slice-side signoff-top-side
+	$(MAKE) -j2 signoff-slice-route signoff-top-place
+	$(MAKE) -j2 signoff-slice-eco signoff-top-route
 	$(MAKE) top-gds
 	$(MAKE) $(STEPS)/top_hold
 	$(MAKE) $(STEPS)/signoff_slice
@@ -67,15 +69,19 @@ signoff:
 	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_slice/final.odb
 	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_top/final.odb
 
-signoff-slice-side:
-	$(MAKE) slice-final THREADS=$(SLICE_THREADS)
+signoff-slice-route:
+	$(MAKE) slice-final slice-routed-views THREADS=$(SLICE_THREADS)
+
+signoff-slice-eco:
 	$(MAKE) $(STEPS)/slice_eco THREADS=$(SLICE_THREADS)
 	$(MAKE) slice-abstract THREADS=$(SLICE_THREADS)
 
-# The top's side takes the slice's global route as it stands, so that the two sides never both refresh the slice's
-# stage digests.
-signoff-top-side:
-	$(MAKE) top-final -o $(SLICE)/8_groute.odb
+# The top's side takes the slice's stages as they stand, so that the two sides never both refresh the slice's digests.
+signoff-top-place:
+	$(MAKE) top-place -o $(SLICE)/8_groute.odb
+
+signoff-top-route:
+	$(MAKE) top-final -o $(SLICE)/8_groute.odb -o $(SLICE_FINAL_DIGEST)
 
 $(STEPS)/slice_eco: $(SLICE_FINAL_DIGEST)
 	signoff run signoff/eat_slice.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice_eco

@@ -2,6 +2,7 @@
 
 SLICE ?= $(BUILD)/eat_slice
 SLICE_EARLY ?= $(SLICE)/early
+SLICE_ROUTED ?= $(SLICE)/routed
 SLICE_FILES ?= rtl/slice.f
 SLICE_CONFIG := flow/eat_slice/config.mk
 SLICE_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' $(SLICE_FILES) 2>/dev/null)
@@ -23,7 +24,7 @@ SLICE_LOG = 2>&1 | tee $(SLICE)/logs/$(1).log
 SLICE_TCL := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl \
 	constraints/eat_slice.sdc $(SLICE)/platform.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-abstract slice-early-views slice-picture slice-estimates \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-abstract slice-early-views slice-routed-views slice-picture slice-estimates \
 	check-floorplan slice-check-floorplan slice-check-final slice-check-flow-faults check-floorplan-cases slice-force
 
 slice-synth: $(SLICE)/1_synth.v
@@ -39,6 +40,8 @@ slice-final: $(SLICE)/final.odb $(SLICE)/final.gds
 slice-abstract: $(SLICE)/eat_slice.lef $(SLICE)/eat_slice_slow.lib $(SLICE)/eat_slice_typical.lib $(SLICE)/eat_slice_fast.lib
 slice-early-views: $(SLICE_EARLY)/eat_slice.lef $(SLICE_EARLY)/eat_slice_slow.lib $(SLICE_EARLY)/eat_slice_typical.lib \
 	$(SLICE_EARLY)/eat_slice_fast.lib
+slice-routed-views: $(SLICE_ROUTED)/eat_slice.lef $(SLICE_ROUTED)/eat_slice_slow.lib $(SLICE_ROUTED)/eat_slice_typical.lib \
+	$(SLICE_ROUTED)/eat_slice_fast.lib
 slice-picture: $(SLICE)/eat_slice_place.png $(if $(wildcard $(SLICE)/final.odb),$(SLICE)/eat_slice_route.png)
 
 # A stage's checksum file is rewritten only when the content of an input changes, so a stage reruns on content alone.
@@ -194,10 +197,12 @@ $(SLICE)/eat_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/eat_slice/abstract.tcl $(SLI
 	$(call SLICE_OPENROAD,abstract_$*,$*,VIEWS=lib STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE)) flow/eat_slice/abstract.tcl \
 		$(call SLICE_LOG,abstract_$*)
 
-# The top is laid out against early views from the slice's global route, so that both levels are built side by side.
-# The top's ECO rounds and both sign-off runs then read the final views above. The slice routes signals on M1 to M5
-# only, which its grid already occupies at global route, so the early abstract has the final one's obstructions.
-# CI takes them from placement, since it only synthesises the top.
+# The top is synthesised and placed against early views from the slice's global route, and its clock tree and routing
+# follow the routed views of the slice before its ECO, so that both levels are built side by side. The top's ECO
+# rounds and both sign-off runs then read the final views above. The early views put the slice's clock paths about
+# 30 ps later than routing does, which is too far to balance the top's tree to, while the slice's ECO leaves its clock
+# tree as it is. The slice routes signals on M1 to M5 only, which its grid already occupies at global route, so every
+# abstract has the same obstructions. CI takes the early views from placement, since it only synthesises the top.
 SLICE_EARLY_STAGE ?= 8_groute
 
 $(SLICE_EARLY)/eat_slice.lef: $(SLICE)/$(SLICE_EARLY_STAGE).odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
@@ -207,6 +212,15 @@ $(SLICE_EARLY)/eat_slice.lef: $(SLICE)/$(SLICE_EARLY_STAGE).odb flow/eat_slice/a
 $(SLICE_EARLY)/eat_slice_%.lib: $(SLICE)/$(SLICE_EARLY_STAGE).odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
 	$(call SLICE_OPENROAD,early_abstract_$*,$*,VIEWS=lib STAGE=$(SLICE_EARLY_STAGE) VIEW_DIR=$(SLICE_EARLY)) \
 		flow/eat_slice/abstract.tcl $(call SLICE_LOG,early_abstract_$*)
+
+# The routed views follow the final digest, not the final database, which the ECO later replaces in place.
+$(SLICE_ROUTED)/eat_slice.lef: $(SLICE)/final.sum flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc | $(SLICE)/final.odb
+	$(call SLICE_OPENROAD,routed_abstract_lef,slow,VIEWS=lef STAGE=final VIEW_DIR=$(SLICE_ROUTED)) \
+		flow/eat_slice/abstract.tcl $(call SLICE_LOG,routed_abstract_lef)
+
+$(SLICE_ROUTED)/eat_slice_%.lib: $(SLICE)/final.sum flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc | $(SLICE)/final.odb
+	$(call SLICE_OPENROAD,routed_abstract_$*,$*,VIEWS=lib STAGE=final VIEW_DIR=$(SLICE_ROUTED)) \
+		flow/eat_slice/abstract.tcl $(call SLICE_LOG,routed_abstract_$*)
 
 # PICTURES
 # Each picture is reduced to 16 colours to stay small enough to keep beside the run records.

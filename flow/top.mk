@@ -1,6 +1,7 @@
 TOP_BUILD := $(BUILD)/eat_top
 TOP_FLOW := flow/eat_top
 SLICE_ABSTRACT ?= $(SLICE_EARLY)
+TOP_ROUTED_VIEWS := $(abspath $(SLICE_ROUTED))
 TOP_SIGNOFF_VIEWS := $(abspath $(SLICE))
 TOP_FILELIST ?= rtl/top.f
 SLICE_FILELIST ?= rtl/slice.f
@@ -21,6 +22,7 @@ TOP_OPENROAD = set -o pipefail; BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(or $(3),$(a
   2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 
 TOP_SLICE_VIEWS := $(SLICE_ABSTRACT)/eat_slice.lef $(SLICE_ABSTRACT)/eat_slice_slow.lib $(SLICE_ABSTRACT)/eat_slice_fast.lib
+TOP_CTS_SLICE_VIEWS := $(SLICE_ROUTED)/eat_slice_slow.lib $(SLICE_ROUTED)/eat_slice_fast.lib
 TOP_SETUP := $(TOP_FLOW)/settings.tcl flow/common/checks.tcl flow/common/corners.tcl flow/common/parasitics.tcl \
   $(TOP_BUILD)/platform.tcl constraints/eat_top.sdc
 
@@ -65,8 +67,8 @@ $(TOP_BUILD)/scan.digest: $(TOP_BUILD)/3_pdn.odb FORCE
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/4_scan.odb FORCE
 	$(call top_digest,$< $(TOP_FLOW)/place.tcl $(TOP_SETUP))
 
-$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/5_place.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/balance.tcl $(TOP_SETUP) $(TOP_SLICE_VIEWS))
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/5_place.odb $(TOP_CTS_SLICE_VIEWS) FORCE
+	$(call top_digest,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/balance.tcl $(TOP_SETUP) $(TOP_CTS_SLICE_VIEWS))
 
 $(TOP_BUILD)/grt.digest: $(TOP_BUILD)/6_cts.odb FORCE
 	$(call top_digest,$< $(TOP_FLOW)/grt.tcl $(TOP_SETUP))
@@ -90,7 +92,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.digest
 
 # KIT FILES FOR THE OPENROAD STAGES
 # The slow corner gets the slice's slow view and the fast corner its fast one. The SRAMs have one view for both.
-# The layout stages read the slice's early views and the ECO rounds its final ones, as each run's SLICE_VIEWS says.
+# Synthesis and placement read the slice's early views, the clock tree and routing its routed ones and the ECO rounds
+# its final ones, as each run's SLICE_VIEWS says.
 $(TOP_BUILD)/platform.tcl: $(TOP_BUILD)/synth.digest
 	$(TOP_ORFS) -s $(addprefix print-,$(TOP_KIT_VARIABLES)) | sed -E 's/^([A-Z_]+): *(.*)$$/set env(\1) {\2}/' > $@.new
 	echo 'set env(SLOW_LIB_FILES) [list {*}$$env(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$env(SLICE_VIEWS)/eat_slice_slow.lib]' >> $@.new
@@ -111,19 +114,19 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.digest
 	$(call TOP_OPENROAD,5_place,place)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.digest
-	$(call TOP_OPENROAD,6_cts,cts)
+	$(call TOP_OPENROAD,6_cts,cts,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/grt.digest
-	$(call TOP_OPENROAD,7_grt,grt)
+	$(call TOP_OPENROAD,7_grt,grt,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.digest
-	$(call TOP_OPENROAD,8_route,route)
+	$(call TOP_OPENROAD,8_route,route,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.digest
-	$(call TOP_OPENROAD,8_eco,eco)
+	$(call TOP_OPENROAD,8_eco,eco,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	$(call TOP_OPENROAD,9_final,final)
+	$(call TOP_OPENROAD,9_final,final,$(TOP_ROUTED_VIEWS))
 
 $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/2_floorplan.odb ;
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.odb ;
