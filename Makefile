@@ -8,7 +8,7 @@ THREADS ?= 8
 
 BUILD := build
 
-.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-route signoff-slice-eco signoff-top-place signoff-top-route clean
+.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-route signoff-slice-eco signoff-top-place signoff-top-route views-files views-sdc clean
 
 all: test
 
@@ -135,17 +135,71 @@ $(STEPS)/signoff_top: $(STEPS)/top_flat_vt
 	@mkdir -p $(@D); touch $@
 
 # HAND-OFF VIEWS
+# views-files writes and gathers the views of an existing build without signing it off again.
+VIEWS := $(BUILD)/views
+SLICE_VIEW_SIGNOFF ?= $(BUILD)/signoff/eat_slice
+
 views: signoff
-	mkdir -p $(BUILD)/views
-	cp $(BUILD)/eat_top/final.gds $(BUILD)/eat_slice/final.gds $(BUILD)/views/
-	cp $(BUILD)/eat_slice/eat_slice.lef $(BUILD)/eat_slice/eat_slice_*.lib $(BUILD)/views/
-	cp $(BUILD)/signoff/eat_top/layout/final.v $(BUILD)/views/eat_top.v
-	cp $(BUILD)/signoff/eat_slice/layout/final.v $(BUILD)/views/eat_slice.v
+	$(MAKE) views-files
+
+views-files: top-views views-sdc
+	cp $(BUILD)/eat_top/final.gds $(BUILD)/eat_slice/final.gds $(VIEWS)/
+	cp $(BUILD)/eat_slice/eat_slice.lef $(BUILD)/eat_slice/eat_slice_*.lib $(VIEWS)/
+	cp $(TOP_BUILD)/eat_top.lef $(TOP_BUILD)/eat_top_slow.lib $(TOP_BUILD)/eat_top_typical.lib $(TOP_BUILD)/eat_top_fast.lib \
+	  $(VIEWS)/
+	cp $(BUILD)/signoff/eat_top/layout/final.v $(VIEWS)/eat_top.v
+	cp $(BUILD)/signoff/eat_slice/layout/final.v $(VIEWS)/eat_slice.v
 	for corner in SS TT FF; do \
-	  cp $(BUILD)/signoff/eat_top/parasitics/$$corner.spef $(BUILD)/views/eat_top_$$corner.spef; \
-	  cp $(BUILD)/signoff/eat_slice/parasitics/$$corner.spef $(BUILD)/views/eat_slice_$$corner.spef; \
+	  cp $(BUILD)/signoff/eat_top/parasitics/$$corner.spef $(VIEWS)/eat_top_$$corner.spef; \
+	  cp $(BUILD)/signoff/eat_slice/parasitics/$$corner.spef $(VIEWS)/eat_slice_$$corner.spef; \
 	done
-	cp constraints/*.sdc $(BUILD)/views/
+
+# STAND-ALONE SDC
+# at_mean_arrival picks its reference register on the layout, which takes sign-off's file. Each mode's SDC is read
+# on its level's final database with sign-off's extraction of all three corners loaded, so that the pick is the register
+# nearest the mean at every corner, and the copy in $(VIEWS) holds the words that each call returned in place of the
+# call. The copy must then read in sta on the layout's netlist and SS extraction alone. An earlier stage is timed on
+# placement estimates, and its own netlist and estimates stand in for the layout's. The func sessions also write the
+# mean clock arrivals at each corner, which clock_arrival.txt gathers.
+HANDOFF_WORK := $(BUILD)/handoff_sdc
+TOP_HANDOFF_SDCS := $(VIEWS)/eat_top.sdc $(VIEWS)/eat_top_shift.sdc
+SLICE_HANDOFF_SDCS := $(VIEWS)/eat_slice.sdc $(VIEWS)/eat_slice_shift.sdc
+
+views-sdc: $(TOP_HANDOFF_SDCS) $(SLICE_HANDOFF_SDCS) $(VIEWS)/clock_arrival.txt
+
+$(TOP_HANDOFF_SDCS): HANDOFF_LEVEL := eat_top
+$(TOP_HANDOFF_SDCS): HANDOFF_BUILD := $(TOP_BUILD)
+$(TOP_HANDOFF_SDCS): HANDOFF_STAGE := $(TOP_VIEW_STAGE)
+$(TOP_HANDOFF_SDCS): HANDOFF_KIT := $(TOP_BUILD)/platform.tcl $(TOP_BUILD)/platform_views.tcl
+$(TOP_HANDOFF_SDCS): HANDOFF_SIGNOFF := $(TOP_VIEW_SIGNOFF)
+$(TOP_HANDOFF_SDCS): $(TOP_BUILD)/$(TOP_VIEW_STAGE).odb $(TOP_BUILD)/platform_views.tcl
+
+$(SLICE_HANDOFF_SDCS): HANDOFF_LEVEL := eat_slice
+$(SLICE_HANDOFF_SDCS): HANDOFF_BUILD := $(SLICE)
+$(SLICE_HANDOFF_SDCS): HANDOFF_STAGE := $(SLICE_VIEW_STAGE)
+$(SLICE_HANDOFF_SDCS): HANDOFF_KIT := $(SLICE)/platform.tcl
+$(SLICE_HANDOFF_SDCS): HANDOFF_SIGNOFF := $(SLICE_VIEW_SIGNOFF)
+$(SLICE_HANDOFF_SDCS): $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE)/platform.tcl
+
+HANDOFF_SDC = set -o pipefail; PHASE=$(1) LEVEL=$(HANDOFF_LEVEL) OUT=$(HANDOFF_WORK)/$*/$*.sdc KIT_FILES="$(HANDOFF_KIT)" \
+  SLICE_VIEWS=$(TOP_SIGNOFF_VIEWS)
+HANDOFF_LAYOUT = $(if $(filter final,$(HANDOFF_STAGE)),NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v \
+  SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef,NETLIST=$(HANDOFF_WORK)/$*/$(HANDOFF_LEVEL).v SPEF=$(HANDOFF_WORK)/$*/$(HANDOFF_LEVEL)_slow.spef)
+
+$(TOP_HANDOFF_SDCS) $(SLICE_HANDOFF_SDCS): $(VIEWS)/%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$*
+	$(call HANDOFF_SDC,write) SDC=constraints/$*.sdc WORK=$(HANDOFF_WORK)/$* BUILD_DIR=$(HANDOFF_BUILD) STAGE=$(HANDOFF_STAGE) \
+	  PARASITICS=$(HANDOFF_SIGNOFF)/parasitics CORNERS="slow typical fast" \
+	  $(if $(filter $(HANDOFF_LEVEL),$*),ARRIVALS=$(HANDOFF_WORK)/$*/arrivals.txt) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/$*/write.log
+	$(call HANDOFF_SDC,check) $(HANDOFF_LAYOUT) sta -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/$*/check.log
+	cp $(HANDOFF_WORK)/$*/$*.sdc $@
+
+$(VIEWS)/clock_arrival.txt: $(VIEWS)/eat_top.sdc $(VIEWS)/eat_slice.sdc
+	{ echo "Mean clock arrival in ps at the registers in func, on eat_top $(TOP_VIEW_STAGE) and eat_slice $(SLICE_VIEW_STAGE)"; \
+	  printf '%-10s %-6s%8s%8s%8s\n' level clock SS TT FF; \
+	  cat $(HANDOFF_WORK)/eat_top/arrivals.txt $(HANDOFF_WORK)/eat_slice/arrivals.txt; } > $@
 
 clean:
 	rm -rf $(BUILD)/*

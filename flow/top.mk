@@ -27,7 +27,7 @@ TOP_SETUP := $(TOP_FLOW)/settings.tcl flow/common/checks.tcl flow/common/corners
   $(TOP_BUILD)/platform.tcl constraints/eat_top.sdc
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture \
-  top-final-eco top-final-vt top-final-reroute top-final-hold top-check-floorplan top-check-floorplan-cases FORCE
+  top-final-eco top-final-vt top-final-reroute top-final-hold top-views top-check-floorplan top-check-floorplan-cases FORCE
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -231,6 +231,39 @@ top-final-hold: $(TOP_BUILD)/final.odb
 	  mv $(TOP_BUILD)/eco.$$kind $(TOP_BUILD)/final.$$kind; \
 	done; \
 	$(MAKE) --no-print-directory $(TOP_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# The abstract and the timing models of the top come from the final database, with the slice's final views. Each
+# Liberty view is written in a session with its corner alone, from the SDC without its driving cells, on the extraction
+# of that corner by the sign-off run in TOP_VIEW_SIGNOFF. With several corners loaded, the fast view would get the slow
+# clock-to-output, and write_timing_model counts a clock port's driving cell into every arc. An earlier
+# TOP_VIEW_STAGE is timed on placement estimates instead.
+TOP_VIEW_STAGE ?= final
+TOP_VIEW_SIGNOFF ?= $(BUILD)/signoff/eat_top
+TOP_VIEW_INPUTS := $(TOP_BUILD)/$(TOP_VIEW_STAGE).odb $(TOP_FLOW)/abstract.tcl $(TOP_BUILD)/platform_views.tcl
+TOP_VIEW_OPENROAD = set -o pipefail; BUILD_DIR=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SIGNOFF_VIEWS) STAGE=$(TOP_VIEW_STAGE) \
+  VIEW_PARASITICS=$(TOP_VIEW_SIGNOFF)/parasitics CORNERS=$(2) VIEWS=$(3) /usr/bin/time -f '%e s' \
+  -o $(TOP_BUILD)/logs/$(1).time openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/abstract.tcl \
+  2>&1 | tee $(TOP_BUILD)/logs/$(1).log
+
+top-views: $(TOP_BUILD)/eat_top.lef $(TOP_BUILD)/eat_top_slow.lib $(TOP_BUILD)/eat_top_typical.lib $(TOP_BUILD)/eat_top_fast.lib
+
+# The layout stages need no typical corner, so its libraries are kept apart from platform.tcl and its digests.
+$(TOP_BUILD)/platform_views.tcl: $(TOP_FLOW)/config.mk
+	@mkdir -p $(@D)
+	$(TOP_ORFS) -s print-TC_NLDM_LIB_FILES | sed -E 's/^([A-Z_]+): *(.*)$$/set env(\1) {\2}/' > $@.new
+	echo 'set env(TYPICAL_LIB_FILES) [list {*}$$env(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$env(SLICE_VIEWS)/eat_slice_typical.lib]' >> $@.new
+	mv $@.new $@
+
+$(TOP_BUILD)/abstract.sdc: constraints/eat_top.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_BUILD)/eat_top.lef: $(TOP_VIEW_INPUTS)
+	$(call TOP_VIEW_OPENROAD,abstract_lef,slow,lef)
+
+$(TOP_BUILD)/eat_top_%.lib: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/abstract.sdc $(SLICE)/eat_slice_%.lib \
+  $(if $(filter final,$(TOP_VIEW_STAGE)),$(wildcard $(TOP_VIEW_SIGNOFF)/parasitics/*.spef))
+	$(call TOP_VIEW_OPENROAD,abstract_$*,$*,lib)
 
 # PICTURES
 # The reduced copies keep each file under 300 KB.
