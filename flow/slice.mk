@@ -199,10 +199,10 @@ $(SLICE)/eat_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/eat_slice/abstract.tcl $(SLI
 
 # The top is synthesised and placed against early views from the slice's global route, and its clock tree and routing
 # follow the routed views of the slice before its ECO, so that both levels are built side by side. The top's ECO
-# rounds and both sign-off runs then read the final views above. The early views put the slice's clock paths about
-# 30 ps later than routing does, which is too far to balance the top's tree to, while the slice's ECO leaves its clock
-# tree as it is. The slice routes signals on M1 to M5 only, which its grid already occupies at global route, so every
-# abstract has the same obstructions. CI takes the early views from placement, since it only synthesises the top.
+# rounds and both sign-off runs then read the final views above. The top's tree balances its taps to the mean of the
+# slice's clock paths, which the early views put 12 ps later than the routed slice's (290.5 against 278.7 ps at SS).
+# The slice routes signals on M1 to M5 only, which its grid already occupies at global route, so every abstract has
+# the same obstructions. CI takes the early views from placement, since it only synthesises the top.
 SLICE_EARLY_STAGE ?= 8_groute
 
 $(SLICE_EARLY)/eat_slice.lef: $(SLICE)/$(SLICE_EARLY_STAGE).odb flow/eat_slice/abstract.tcl $(SLICE)/abstract.sdc
