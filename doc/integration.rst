@@ -28,7 +28,7 @@ Clocks
 
 In ``shift`` both clocks must come from one tester source, and their pins must stay within 4 ns of each other, which the lock-up latches between the two clocks' flops tolerate.
 The port budgets below count from the mean clock arrival at the block's registers, so the hub balances its clock to that arrival.
-The block's Liberty views give it for each corner.
+``clock_arrival.txt`` among the hand-off views gives that arrival for ``clk`` and ``pclk`` at each corner, measured on the signed-off layout.
 
 Resets
 ------
@@ -125,7 +125,7 @@ M8 and M9 over the block belong to the block's mesh, and the hub routes no signa
 Hand-off views
 --------------
 
-The Makefile builds each view from the routed databases of both levels.
+``make views`` signs off both levels and builds each view from their routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +136,17 @@ The Makefile builds each view from the routed databases of both levels.
    * - GDS
      - ``eat_top`` with the four slices and all 14 SRAM abstracts merged, as routed
    * - LEF
-     - abstract of ``eat_top``: outline, pins on their edges and layers, obstructions on M1 to M9, supply pins on M9
+     - abstract of ``eat_top``: outline, signal pins on their edges on M4 to M7, obstructions on M1 to M9, supply pins on the M9 straps (with short M8 and M9 pins where the straps meet the die edge); the slice's abstract as well
    * - Liberty
-     - one view for each corner (SS, TT, FF), each written in a session with that corner alone, from an SDC without ``set_driving_cell``
+     - one view of ``eat_top`` and one of ``eat_slice`` for each corner (SS, TT, FF), each written in a session with that corner alone, from an SDC without ``set_driving_cell``, on the extraction of that corner
    * - netlist
      - Verilog of ``eat_top`` and ``eat_slice`` after routing, with scan
    * - SPEF
      - one for each corner, of the top and of ``eat_slice`` (read for each copy by instance path)
    * - SDC
-     - one for each mode (``func``, ``shift``), with the clocks, port budgets and exceptions of this note
+     - one for each mode (``func``, ``shift``) and level, with the clocks, port budgets and exceptions of this note, and with the reference register of the port budgets picked on the signed-off layout written out, so that it reads without the sign-off tool's procedures
+   * - clock arrival
+     - ``clock_arrival.txt``, the mean arrival of ``clk`` and ``pclk`` at the registers for each corner
 
 The SRAM views are the kit's own and are not part of the hand-off. A view that rests on the SRAMs' typical-only timing is marked as an estimate.
+The Liberty views carry no timing derates, because OpenSTA's ``write_timing_model`` leaves them out, so the hub applies its own.
