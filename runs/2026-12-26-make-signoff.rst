@@ -116,9 +116,24 @@ The top synthesises to 74,951 cells, as before, since only the slice's RTL chang
      - -49.1
      - 2.1 min; the layout of the RTL before the change read +41.3 and -49.3 here
 
+The slice's sign-off run, started by hand with the recipe's own target beside the top's first ECO round (``make build/signoff_steps/signoff_slice SIGNOFF_CORES=3``), fails on that net:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 604 s
+           fail slew/func/SS: 12 pins over; worst u_input/_5938_/B 0.3601 ns (at most 0.32), u_input/_6369_/B 0.3599 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 604 s
+
+Setup is +2.6 ps at SS and hold +2.7 ps at FF (+3.6 ps at SS, +6.4 ps at TT).
+The earlier slice had +3.4 and +5.3 ps.
+The net is driven by a wire buffer of the placement's repair (``wire7325``, BUFx6f) with 13 loads, the compare inputs of one tag bit.
+The ECO's slew repair works on wire-load estimates (EST-0027) and left it, so it needs a repair of its own on sign-off's extraction before the recipe can pass the slice's sign-off.
+
 Where the run stands
 --------------------
 
 When this record was written, the recipe was in the top's first ECO round (its sign-off extraction), and the slice's sign-off run had been started by hand with the recipe's own target (``make build/signoff_steps/signoff_slice``), beside it.
 Not run on these layouts: the top's ECO rounds, the top's sign-off, the flat hold flavour ECO, the flat timing, the clock tree report, the scan flush, the four-state reset check on the netlists, shift-mode IR drop, the cell shares and ``make views``.
 With the build folder kept, ``make signoff`` goes on from the step that it was in; without it, it starts again from the slice.
+The recipe runs the slice's sign-off after the top's hold round, and it will stop there until the slew of that net is repaired.
+A repair that runs the slice's ECO step again would renew its stamp and with it every round of the top, so it must be a stage of its own.
