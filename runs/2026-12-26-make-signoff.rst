@@ -123,7 +123,9 @@ The slice's sign-off run, started by hand with the recipe's own target beside th
    FAIL  electrical   7 of 13 items passed, 604 s
            fail slew/func/SS: 12 pins over; worst u_input/_5938_/B 0.3601 ns (at most 0.32), u_input/_6369_/B 0.3599 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 604 s
+   SIGNOFF FAIL eat_slice (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+Every other item passed, among them drc, lvs, equiv, gatesim, mutants and ir, with power 32.7 mW; the lock check passed.
 Setup is +2.6 ps at SS and hold +2.7 ps at FF (+3.6 ps at SS, +6.4 ps at TT).
 The earlier slice had +3.4 and +5.3 ps.
 The net is driven by a wire buffer of the placement's repair (``wire7325``, BUFx6f) with 13 loads, the compare inputs of one tag bit.

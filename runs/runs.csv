@@ -69,5 +69,5 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-25,top-route-ms17,eat_top,32b9add (ECO scripts of d923b69),detailed route and fill,+0.04131,0,-0.0493,,0,90028,,make signoff from an empty build folder at 14 threads: every figure as in top-route-ms16; route 0 violations after 8 iterations in 136.2 min; stopped at the start of the first ECO round
 2026-12-25,top-eco-ms18,eat_top,93fab7a,ECO rounds and sign-off in full,+0.009937,,+0.005222,,0,89961,91148,make signoff went on at the top's first ECO round: two ECO rounds routing only the changed nets (0 violations after 7 and 4 iterations; 28.4 and 31.1 min at 12 threads); flavour ECO; port reroute; flavour ECO; hold round; signoff run: SIGNOFF OPEN eat_top on size alone; flat timing then FAIL with hold -2.9 ps at FF into u_slice1
 2026-12-25,top-flat-vt-ms18,eat_top,f0a8c57,flat hold flavour ECO and sign-off in full,+0.013459,,+0.005222,,0,89961,91148,make top-final-flat-vt stepped 16 launching registers L to R (flat hold into u_slice1 -2.9 to +3.1 ps); signoff run: SIGNOFF OPEN eat_top on size alone; flat timing PASS (setup +3.4 ps SS; hold +3.1 ps FF); scan flush PASS; top shift IR drop 0.231% PASS
-2026-12-26,slice-ms19,eat_slice,6fdd575 (route from 088608f),ECO and reroute,+0.00257,,+0.00273,,0,10227,40171,make signoff from an empty build folder on the RTL whose joins match the set: route 0 violations after 14 iterations in 92.4 min at 6 threads; ECO router stopped at 20 iterations with 1284 violations and the reroute ended with 0; figures on the flow's extraction with 12 pins of one u_input net over the slew limit (360.7 ps); sign-off not ended
+2026-12-26,slice-ms19,eat_slice,6fdd575 (route from 088608f),ECO reroute and sign-off in full,+0.002574,,+0.002727,,0,10227,40171,make signoff from an empty build folder on the RTL whose joins match the set: route 0 violations after 14 iterations in 92.4 min at 6 threads; ECO router stopped at 20 iterations with 1284 violations and the reroute ended with 0; figures of the signoff run in full (started by hand with the recipe's target): SIGNOFF FAIL on electrical alone, 12 pins of one u_input net at up to 0.360 ns against 0.32 ns at SS; power 32.7 mW
 2026-12-26,top-route-ms19,eat_top,6fdd575,detailed route and fill,+0.04039,,-0.04906,,0,89692,74951,placed against the slice's views of its global route and its tree balanced to the routed slice's views (taps 234.2 to 234.8 ps); route 0 violations after 7 iterations in 115.4 min at 12 threads; ECO rounds begun
