@@ -9,7 +9,7 @@ source flow/common/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # NETS IN VIOLATION
-# The nets that the ECO's router report names lose their wires and are routed again from their guides, the rest of
+# The nets that the router's report of the stage before (REROUTE_REPORT, by default the ECO's) names lose their wires and are routed again from their guides, the rest of
 # the routing staying as it is. A clock net among them also loses its non-default rule: the ECO left one such net
 # 17 nm inside the line buffer's M4 obstruction, where its double-width wire met the macro's edge.
 set reports $::env(BUILD_DIR)/reports
@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 # The fill goes first and comes back after routing: with it in place the router counted 191 M1 and M2 spacing
 # violations against the fillers that it could not mend.
 remove_fillers
-set file [open $reports/11_eco_drc.rpt]
+set report $reports/11_eco_drc.rpt
+if {[info exists ::env(REROUTE_REPORT)] && $::env(REROUTE_REPORT) ne ""} {
+  set report $::env(REROUTE_REPORT)
+}
+set file [open $report]
 set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {set name}]]
 close $file
 if {![llength $names]} {
