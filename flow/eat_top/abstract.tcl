@@ -118,6 +118,8 @@ if {$::env(VIEWS) eq "lef"} {
 } else {
   # TIMING MODEL
   # The routed top is timed on sign-off's extraction of this corner, and any earlier stage on placement estimates.
+  # The extraction is read again after the SDC, as in the ECO rounds, since a load that the SDC sets is timed wrongly
+  # until then.
   set corner $::env(CORNERS)
   set ::clock_tree_built [expr {$stage ni {2_floorplan 3_pdn 4_scan 5_place}}]
   if {$stage eq "final"} {
