@@ -39,8 +39,8 @@ signoff-early: slice-place top-synth
 # targets that sign-off does not measure. Once the slice is globally routed, its early views let the top be synthesised
 # and placed while the slice is routed, and its routed views let the top's tree be built and routed while the slice
 # is repaired and signed off, each side with its own threads. The slice's router may leave nets of its ECO
-# in violation, and those are routed again. The ECO's slew repair buffers on estimates of the new wires, so the
-# slice's slew is then mended once more on sign-off's extraction of the result. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
+# in violation, and those are routed again. A second slice round, on sign-off's extraction of that result, mends the
+# slew of nets that the routes laid longer than the ECO estimated and the hold that the reroute took away. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
 # round of flavour swaps that changes no wire. The input port wires nearest the slew limit are then routed again on
 # the extraction of that result, and a second flavour round and a round of hold buffers, each on the extraction of the
 # rerouted top, answer the hold that the shorter wires take away. The flavour swaps change no wire, so both rounds
@@ -77,7 +77,7 @@ signoff-slice-route:
 # rounds and stops where the slice's sign-off is called again.
 signoff-slice-eco:
 	$(MAKE) $(STEPS)/slice_eco THREADS=$(SLICE_THREADS) SIGNOFF_CORES=$(SLICE_THREADS)
-	$(MAKE) $(STEPS)/slice_slew THREADS=$(SLICE_THREADS) SIGNOFF_CORES=$(SLICE_THREADS)
+	$(MAKE) $(STEPS)/slice_eco2 THREADS=$(SLICE_THREADS) SIGNOFF_CORES=$(SLICE_THREADS)
 	$(MAKE) slice-abstract THREADS=$(SLICE_THREADS)
 	-$(MAKE) $(STEPS)/signoff_slice SIGNOFF_CORES=$(SLICE_THREADS)
 
@@ -94,17 +94,17 @@ $(STEPS)/slice_eco: $(SLICE_FINAL_DIGEST)
 	if grep -q 'net:' $(BUILD)/eat_slice/reports/11_eco_drc.rpt; then $(MAKE) slice-reroute; fi
 	@mkdir -p $(@D); touch $@
 
-# The ECO buffers nets on its own estimates of their new wires, which the router can lay longer, so the slice's slew is
-# mended once more on sign-off's extraction of the result. Nets that the slew repair's router leaves in violation are
-# routed again as well.
-$(STEPS)/slice_slew: $(STEPS)/slice_eco
-	signoff run signoff/eat_slice.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice_slew
-	$(MAKE) slice-slew SLICE_ECO_PARASITICS=$(BUILD)/signoff/eat_slice_slew/parasitics
-	if [ -e $(BUILD)/eat_slice/reports/13_slew_drc.rpt ] && grep -q 'net:' $(BUILD)/eat_slice/reports/13_slew_drc.rpt; then \
-	  $(MAKE) slice-reroute REROUTE_REPORT=$(BUILD)/eat_slice/reports/13_slew_drc.rpt; fi
+# The ECO buffers nets on its own estimates of their new wires, which the router can lay longer, and the reroute
+# changes clock wires, so a second round mends slew and hold on sign-off's extraction of the result. Nets that its
+# router leaves in violation are routed again as well.
+$(STEPS)/slice_eco2: $(STEPS)/slice_eco
+	signoff run signoff/eat_slice.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice_eco2
+	$(MAKE) slice-eco2 SLICE_ECO_PARASITICS=$(BUILD)/signoff/eat_slice_eco2/parasitics
+	if [ -e $(BUILD)/eat_slice/reports/13_eco2_drc.rpt ] && grep -q 'net:' $(BUILD)/eat_slice/reports/13_eco2_drc.rpt; then \
+	  $(MAKE) slice-reroute REROUTE_REPORT=$(BUILD)/eat_slice/reports/13_eco2_drc.rpt; fi
 	@mkdir -p $(@D); touch $@
 
-$(STEPS)/top_eco: $(TOP_FINAL_DIGEST) $(STEPS)/slice_slew
+$(STEPS)/top_eco: $(TOP_FINAL_DIGEST) $(STEPS)/slice_eco2
 	signoff run signoff/eat_top.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_top_eco
 	$(MAKE) top-final-eco TOP_ECO_PARASITICS=$(BUILD)/signoff/eat_top_eco/parasitics
 	@mkdir -p $(@D); touch $@
@@ -134,7 +134,7 @@ $(STEPS)/top_hold: $(STEPS)/top_vt2
 	@mkdir -p $(@D); touch $@
 
 # A sign-off run that fails leaves no stamp and stops the build. One that ends open, with every miss pending, goes on.
-$(STEPS)/signoff_slice: $(STEPS)/slice_slew
+$(STEPS)/signoff_slice: $(STEPS)/slice_eco2
 	signoff run signoff/eat_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice
 	@mkdir -p $(@D); touch $@
 

@@ -24,7 +24,7 @@ SLICE_LOG = 2>&1 | tee $(SLICE)/logs/$(1).log
 SLICE_TCL := flow/common/corners.tcl flow/common/parasitics.tcl flow/common/checks.tcl \
 	constraints/eat_slice.sdc $(SLICE)/platform.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-slew slice-abstract slice-early-views slice-routed-views slice-picture slice-estimates \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-repair slice-groute slice-route slice-final slice-eco slice-reroute slice-eco2 slice-abstract slice-early-views slice-routed-views slice-picture slice-estimates \
 	check-floorplan slice-check-floorplan slice-check-final slice-check-flow-faults check-floorplan-cases slice-force
 
 slice-synth: $(SLICE)/1_synth.v
@@ -166,16 +166,16 @@ slice-reroute: $(SLICE)/final.odb $(SLICE)/platform_finish.tcl
 	for kind in odb def spef; do mv $(SLICE)/final.$$kind $(SLICE)/pre_reroute.$$kind; mv $(SLICE)/reroute.$$kind $(SLICE)/final.$$kind; done
 	$(MAKE) --no-print-directory $(SLICE)/final.gds
 
-# SLEW REPAIR
-# Resizes or splits the drivers of nets over their slew limit on sign-off's extraction, routes only their nets again
-# and puts the result in place of the final database, DEF and SPEF. With no such net it writes nothing and keeps the
-# final database.
-slice-slew: $(SLICE)/final.odb $(SLICE)/platform_finish.tcl
-	rm -f $(SLICE)/eco.odb $(SLICE)/eco.def $(SLICE)/eco.v $(SLICE)/eco.spef $(SLICE)/reports/13_slew_drc.rpt
-	$(call SLICE_OPENROAD,13_slew,slow typical fast,ECO_PARASITICS=$(abspath $(SLICE_ECO_PARASITICS))) flow/eat_slice/slew.tcl \
-		$(call SLICE_LOG,13_slew)
-	if [ ! -e $(SLICE)/eco.odb ]; then echo "slew: nothing to change, final database kept"; exit 0; fi; \
-	for kind in odb def spef; do mv $(SLICE)/final.$$kind $(SLICE)/pre_slew.$$kind; mv $(SLICE)/eco.$$kind $(SLICE)/final.$$kind; done; \
+# SECOND ECO ROUND
+# Resizes or splits the drivers of nets over their slew limit on sign-off's extraction and adds hold buffers on
+# endpoints below the ECO's hold margin, routes only their nets again and puts the result in place of the final
+# database, DEF and SPEF. With nothing to mend it writes nothing and keeps the final database.
+slice-eco2: $(SLICE)/final.odb $(SLICE)/platform_finish.tcl
+	rm -f $(SLICE)/eco.odb $(SLICE)/eco.def $(SLICE)/eco.v $(SLICE)/eco.spef $(SLICE)/reports/13_eco2_drc.rpt
+	$(call SLICE_OPENROAD,13_eco2,slow typical fast,ECO_PARASITICS=$(abspath $(SLICE_ECO_PARASITICS))) flow/eat_slice/eco2.tcl \
+		$(call SLICE_LOG,13_eco2)
+	if [ ! -e $(SLICE)/eco.odb ]; then echo "eco2: nothing to change, final database kept"; exit 0; fi; \
+	for kind in odb def spef; do mv $(SLICE)/final.$$kind $(SLICE)/pre_eco2.$$kind; mv $(SLICE)/eco.$$kind $(SLICE)/final.$$kind; done; \
 	rm -f $(SLICE)/eco.v; \
 	$(MAKE) --no-print-directory $(SLICE)/final.gds
 

@@ -4,14 +4,19 @@ source flow/eat_slice/settings.tcl
 source flow/common/checks.tcl
 source flow/common/eco.tcl
 
-# SLEW REPAIR ON SIGN-OFF'S EXTRACTION
-# The ECO's slew repair buffers a net on its own estimate of the new wires, and the router can then lay those wires
-# longer: on one layout a wire buffer that the ECO added to a tag bit's compare net (13 XOR inputs) left 12 pins at
-# 0.360 ns against the 0.32 ns limit at SS on sign-off's extraction. Here each net with a pin over its slew limit on
-# that extraction keeps its wires while its driver is resized: every size of the driver's own function and flavour
-# is timed on the extracted wires, and the smallest that brings each pin of the net within the margin below its limit,
-# and leaves every pin of the driver's input nets within its limit, is kept. A net that no size mends has its farther
-# loads split off behind a new buffer at their centre. Only the nets of the changed cells are routed again.
+# SECOND ECO ROUND ON SIGN-OFF'S EXTRACTION
+# The ECO buffers a net for slew on its own estimate of the new wires, and the router can then lay those wires longer:
+# on one layout a wire buffer that the ECO added to a tag bit's compare net (13 XOR inputs) left 12 pins at 0.360 ns
+# against the 0.32 ns limit at SS on sign-off's extraction. The reroute of the nets that the ECO's router left in
+# violation changes clock wires as well, and on that layout it took hold from +6.0 to +2.7 ps on the flow's extraction, below the margin
+# that flat timing needs inside a block. This round therefore times the result on sign-off's extraction again.
+#
+# Slew: each net with a pin over its slew limit keeps its wires while its driver is resized. Every size of the
+# driver's own function and flavour is timed on the extracted wires, and the smallest that brings each pin of the net
+# within the margin below its limit, and leaves every pin of the driver's input nets within its limit, is kept. A net
+# that no size mends has its farther loads split off behind a new buffer at their centre.
+# Hold: endpoints below the ECO's hold margin get hold buffers, with the ECO's setup margin kept.
+# Only the nets of the changed cells are routed again. With nothing to mend the round writes nothing.
 
 source flow/common/corners.tcl
 read_db $::env(BUILD_DIR)/final.odb
@@ -86,10 +91,6 @@ foreach entry $violators {
   if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] > $limit} {
     dict set nets [$net getName] $limit
   }
-}
-if {[dict size $nets] == 0} {
-  utl::info FLW 132 "no pin over its slew limit: the final database stays as it is"
-  exit 0
 }
 
 lassign [eco_snapshot] cells pins
@@ -198,12 +199,30 @@ foreach name $to_split {
   incr index
 }
 
+# HOLD
+report_worst_slack -min
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+report_worst_slack -min
+report_worst_slack -max
+
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]] && ![string match slew_split_* [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 138 "$added hold buffers added"
+if {[dict size $nets] == 0 && $added == 0} {
+  utl::info FLW 132 "no pin over its slew limit and no endpoint below the hold margin: the final database stays as it is"
+  exit 0
+}
+
 # ROUTE OF THE CHANGES
 eco_legalise $cells
 eco_global_route_changes $cells $pins
 eco_drop_routed_rules
 set reports $::env(BUILD_DIR)/reports
-eco_detailed_route $eco_route_iterations $reports/13_slew_drc.rpt 3 1
+eco_detailed_route $eco_route_iterations $reports/13_eco2_drc.rpt 3 1
 
 # FILL, DATABASE AND EXTRACTION
 eco_fill_write_extract $::env(FILL_CELLS)
