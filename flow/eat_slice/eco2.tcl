@@ -4,19 +4,11 @@ source flow/eat_slice/settings.tcl
 source flow/common/checks.tcl
 source flow/common/eco.tcl
 
-# SECOND ECO ROUND ON SIGN-OFF'S EXTRACTION
-# The ECO buffers a net for slew on its own estimate of the new wires, and the router can then lay those wires longer:
-# on one layout a wire buffer that the ECO added to a tag bit's compare net (13 XOR inputs) left 12 pins at 0.360 ns
-# against the 0.32 ns limit at SS on sign-off's extraction. The reroute of the nets that the ECO's router left in
-# violation changes clock wires as well, and on that layout it took hold from +6.0 to +2.7 ps on the flow's extraction, below the margin
-# that flat timing needs inside a block. This round therefore times the result on sign-off's extraction again.
-#
-# Slew: each net with a pin over its slew limit keeps its wires while its driver is resized. Every size of the
-# driver's own function and flavour is timed on the extracted wires, and the smallest that brings each pin of the net
-# within the margin below its limit, and leaves every pin of the driver's input nets within its limit, is kept. A net
-# that no size mends has its farther loads split off behind a new buffer at their centre.
-# Hold: endpoints below the ECO's hold margin get hold buffers, with the ECO's setup margin kept.
-# Only the nets of the changed cells are routed again. With nothing to mend the round writes nothing.
+# The ECO buffers for slew on estimated wires, and its router can lay them longer: on one layout a wire buffer that
+# it added left 12 pins at 0.360 ns against 0.32 ns on sign-off's extraction. The reroute of the nets in violation
+# also took hold from +6.0 to +2.7 ps. This round mends both on sign-off's extraction of the result.
+set slew_repair_margin 10.0        ;# percent below the limit that a resized driver must bring each pin to
+set split_buffer BUFx6f_ASAP7_75t_L
 
 source flow/common/corners.tcl
 read_db $::env(BUILD_DIR)/final.odb
@@ -33,9 +25,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# VIOLATIONS
-# report_check_types lists each pin over its limit with the limit, the slew and the slack; a line of any other form
-# stops the run, so that no violation goes unread.
+# SLEW VIOLATIONS
+# A report line of any other form stops the run, so that no violation goes unread.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -43,13 +34,8 @@ proc slew_violators {} {
   set violators {}
   foreach line [split $text \n] {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^max slew$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
-        || [regexp {^Pin\s+Limit\s+Slew\s+Slack\s*$} $line]} continue
-    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-\S+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
-      lappend violators [list $pin $limit $slew]
-      continue
-    }
-    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-\S+)\s+\(VIOLATED\)\s+(\S+)$} $line -> pin limit slew slack corner]} {
+    if {$line eq "" || [regexp {^(-+|max slew|Pin\s+Limit\s+Slew\s+Slack)$} $line]} continue
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+\s+\(VIOLATED\)(\s+\S+)?$} $line -> pin limit slew]} {
       lappend violators [list $pin $limit $slew]
       continue
     }
@@ -58,20 +44,16 @@ proc slew_violators {} {
   return $violators
 }
 
-# The worst ratio of slew to limit over the pins of a net, with the limit taken from the same report's form.
 proc net_slew_ratio {net limit} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    set pin [sta::find_pin [$iterm getName /]]
+    set pin [sta::find_pin [$iterm getName]]
     if {$pin eq ""} continue
     set slew [get_property $pin slew_max]
     set worst [expr {max($worst, $slew / $limit)}]
   }
   return $worst
 }
-
-set slew_repair_margin 10.0        ;# percent below the limit that a resized driver must bring each pin to
-set split_buffer BUFx6f_ASAP7_75t_L
 
 set violators [slew_violators]
 utl::info FLW 130 "[llength $violators] pins over their slew limit on sign-off's extraction"
@@ -97,6 +79,8 @@ lassign [eco_snapshot] cells pins
 remove_fillers
 
 # RESIZING
+# Each size of the driver's function and flavour is timed on the kept, extracted wires, and the smallest that brings
+# every pin of the net within the margin, with the driver's inputs within their limits, is kept.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -127,15 +111,17 @@ dict for {name limit} $nets {
     error "$master: no size family known"
   }
   set target [expr {1.0 - $slew_repair_margin / 100.0}]
+  set current [[$inst getMaster] getWidth]
   set sizes {}
   foreach cell [get_lib_cells */${function}x*_ASAP7_75t_${flavour}] {
     set cell_name [get_name $cell]
-    if {$cell_name eq $master || ![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $cell_name]} continue
-    if {[get_property $cell dont_use]} continue
+    if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $cell_name] || [get_property $cell dont_use]} continue
     set db_master [[ord::get_db] findMaster $cell_name]
-    if {$db_master eq "NULL"} continue
-    lappend sizes [list $cell_name [expr {[$db_master getWidth] * [$db_master getHeight]}]]
+    if {$db_master ne "NULL" && [$db_master getWidth] > $current} {
+      lappend sizes [list $cell_name [$db_master getWidth]]
+    }
   }
+  set sizes [lsort -unique -index 0 $sizes]
   set before [net_slew_ratio $net $limit]
   set chosen ""
   foreach entry [lsort -integer -index 1 $sizes] {
@@ -167,8 +153,8 @@ dict for {name limit} $nets {
 }
 
 # SPLITTING
-# The loads farther from the driver than the median go behind a buffer at their centre. The new wires have no
-# extraction yet, so the split is judged only on the flow's extraction after the route.
+# A net that no size mends has its farther half of loads put behind a buffer at their centre. Its new wires have no
+# extraction until after the route.
 set index [eco_next_index slew_split]
 foreach name $to_split {
   set net [$block findNet $name]
