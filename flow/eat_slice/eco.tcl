@@ -136,7 +136,10 @@ eco_legalise $before
 eco_clear_wires $before $pins 1.0
 global_route -end_incremental
 
+# The tree's double-spacing rules go first: on the last layout the router stopped at its limit with 1,284 violations,
+# most of them M1 and M2 spacing of clock nets, which a route without the rules then mended.
 set reports $::env(BUILD_DIR)/reports
+eco_drop_routed_rules
 eco_detailed_route $eco_route_iterations $reports/11_eco_drc.rpt 3
 
 # Nets that this route leaves in violation are routed again by the reroute stage (make slice-reroute), which reads
