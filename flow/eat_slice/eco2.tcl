@@ -60,15 +60,15 @@ utl::info FLW 130 "[llength $violators] pins over their slew limit on sign-off's
 set nets {}
 foreach entry $violators {
   lassign $entry name limit slew
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "slew report names $name, whose cell is not in the design"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "slew report names $name, which is not in the design"
   }
-  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-  if {$net eq "NULL"} {
-    error "slew report names $name, which is on no net"
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "slew report names $name, which is on no net of a cell"
   }
+  set net [$iterm getNet]
   utl::info FLW 131 [format "%s: %s over %s on %s" $name $slew $limit [$net getName]]
   if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] > $limit} {
     dict set nets [$net getName] $limit
