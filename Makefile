@@ -8,7 +8,7 @@ THREADS ?= 8
 
 BUILD := build
 
-.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-route signoff-slice-eco signoff-top-place signoff-top-route views-files views-sdc clean
+.PHONY: all test unit check-floorplan-cases signoff-function signoff-early views signoff signoff-slice-route signoff-slice-eco signoff-slice-signoff signoff-top-place signoff-top-route signoff-top-eco views-files views-sdc clean
 
 all: test
 
@@ -38,7 +38,7 @@ signoff-early: slice-place top-synth
 # Every level is rebuilt to GDS and repaired by ECO on sign-off's own extraction, then signed off, then held to the
 # targets that sign-off does not measure. Once the slice is globally routed, its early views let the top be synthesised
 # and placed while the slice is routed, and its routed views let the top's tree be built and routed while the slice
-# is repaired and signed off, each side with its own threads. The slice's router may leave nets of its ECO
+# is repaired, each side with its own threads. The slice is signed off beside the top's ECO rounds. The slice's router may leave nets of its ECO
 # in violation, and those are routed again. A second slice round, on sign-off's extraction of that result, mends the
 # slew of nets that the routes laid longer than the ECO estimated and the hold that the reroute took away. The top takes two ECO rounds, the second on the extraction of the first one's routing, and then a
 # round of flavour swaps that changes no wire. The input port wires nearest the slew limit are then routed again on
@@ -61,9 +61,8 @@ signoff:
 	$(MAKE) slice-early-views
 	$(MAKE) -j2 signoff-slice-route signoff-top-place
 	$(MAKE) -j2 signoff-slice-eco signoff-top-route
-	$(MAKE) top-gds
-	$(MAKE) $(STEPS)/top_hold
-	$(MAKE) $(STEPS)/signoff_slice
+	$(MAKE) -j2 signoff-slice-signoff signoff-top-eco
+	@test -e $(STEPS)/signoff_slice || { echo "the slice's sign-off failed (build/signoff/eat_slice)"; exit 1; }
 	$(MAKE) $(STEPS)/top_flat_vt
 	$(MAKE) $(STEPS)/signoff_top
 	$(MAKE) flat-timing clock-tree scan-shift xcheck-layout ir-drop-shift ir-drop-shift-top
@@ -73,12 +72,14 @@ signoff:
 signoff-slice-route:
 	$(MAKE) slice-final slice-routed-views THREADS=$(SLICE_THREADS)
 
-# The slice's sign-off runs on this side too, beside the top's route. If it fails, the build goes on to the top's ECO
-# rounds and stops where the slice's sign-off is called again.
 signoff-slice-eco:
 	$(MAKE) $(STEPS)/slice_eco THREADS=$(SLICE_THREADS) SIGNOFF_CORES=$(SLICE_THREADS)
 	$(MAKE) $(STEPS)/slice_eco2 THREADS=$(SLICE_THREADS) SIGNOFF_CORES=$(SLICE_THREADS)
 	$(MAKE) slice-abstract THREADS=$(SLICE_THREADS)
+
+# The slice's sign-off runs beside the top's ECO rounds. If it fails, the top's rounds still finish, and the build
+# stops after them.
+signoff-slice-signoff:
 	-$(MAKE) $(STEPS)/signoff_slice SIGNOFF_CORES=$(SLICE_THREADS)
 
 # The top's side takes the slice's stages as they stand, so that the two sides never both refresh the slice's digests.
@@ -87,6 +88,10 @@ signoff-top-place:
 
 signoff-top-route:
 	$(MAKE) top-final -o $(SLICE)/8_groute.odb -o $(SLICE_FINAL_DIGEST)
+
+signoff-top-eco:
+	$(MAKE) top-gds -o $(SLICE)/8_groute.odb -o $(SLICE_FINAL_DIGEST)
+	$(MAKE) $(STEPS)/top_hold -o $(SLICE)/8_groute.odb -o $(SLICE_FINAL_DIGEST)
 
 $(STEPS)/slice_eco: $(SLICE_FINAL_DIGEST)
 	signoff run signoff/eat_slice.toml --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eat_slice_eco
