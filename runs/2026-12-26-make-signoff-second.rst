@@ -1,0 +1,100 @@
+make signoff from an empty build folder, with the slice's second ECO round
+==========================================================================
+
+The build folder of ``runs/2026-12-26-make-signoff.rst`` was lost with the machine, so we ran ``make signoff`` again from an empty folder in a clean clone (``/var/cache/ms20``, build folder ``/var/cache/ms20-build``), with ``THREADS=10 SLICE_THREADS=5 SIGNOFF_CORES=10``.
+The clone started at ``6221bbe`` and took the flow changes below before the stages that they touch.
+
+That run's slice had failed its sign-off on slew alone, on one net of ``u_input`` that its ECO had buffered (``net7325``, 12 pins up to 0.360 ns against 0.32 ns at SS).
+The ECO buffers on estimates of the new wires, and the router then laid them longer.
+The reroute of the nets that the ECO's router left in violation had also taken the slice's hold from +6.0 to +2.7 ps.
+We added a second slice round (``make slice-eco2``, ``flow/eat_slice/eco2.tcl``) on sign-off's extraction of the rerouted slice:
+
+- the driver of each net over its slew limit is resized, on the extracted wires, to the smallest size of its function and flavour that brings every pin within 10% of the limit;
+- a net that no size mends has its farther half of loads split behind a buffer at their centre;
+- endpoints below the ECO's hold margin (7 ps) get hold buffers, with 5 ps of setup kept;
+- only the changed nets are routed again.
+
+A trial of the script on the routed slice before its ECO (flow's extraction) found 32 pins on five nets, resized three drivers (two ``u_input`` tag registers from SDFHx1 to SDFHx2, one buffer), split two scan-enable nets of 71 and 95 loads, and added 11 hold buffers (hold +2.0 to +7.1 ps before the route); it was stopped in its route to keep memory for the build.
+
+The slice's ECO now also drops the routed nets' non-default rules before its route, as the top's rounds do.
+That did not help: its router again stopped at the 20-iteration limit, with 1,041 violations.
+These are mostly end-of-line keep-out (435), metal spacing (258) and shorts (200) of signal nets against the VDD and VSS rails, not clock nets as we had read the earlier report, and the reroute again mended them.
+
+Slice
+-----
+
+Every stage up to the reroute gave the same figures as the earlier run, and the route the same violation counts, at 5 threads in place of 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - detailed route
+     -
+     -
+     - 0 violations after 14 iterations (18,659 to 0, as before), 88.8 min at 5 threads, mostly alone
+   * - fill and extraction (flow)
+     - -15.3
+     - +2.0
+     - 10,223 um2
+   * - ECO on sign-off's extraction
+     - +8.7
+     - +2.9
+     - 1,171 SLVT cells to LVT (24.5%), 3,103 nets routed again, the route started again once for a pin without access (FLW-0061), 1,041 violations at its limit; 84.7 min at 5 threads
+   * - reroute of the nets in violation
+     - +10.8
+     - +1.5
+     - 0 violations after nine iterations (5,705, 724, 506, 44, 14, 13, 13, 7, 0), 35.6 min; 10 pins of ``u_input/net7325`` over the slew limit, up to 344.4 ps
+   * - second round (eco2)
+     - +10.8
+     - +6.5
+     - 0 violations after seven iterations (1,095, 82, 53, 17, 17, 6, 0), 31.8 min; no pin over its slew limit on the flow's extraction, the worst of ``net7325`` at 90% of it; 10,230 um2
+
+In the second round no size of the wire buffer ``u_input/wire7325`` (BUFx6f) mends its net, since the wire dominates: BUFx24 still leaves 103% of the limit.
+The round therefore split 6 of its 12 loads behind ``slew_split_0``, and added 41 hold buffers (hold +1.5 to +7.1 ps before the route).
+
+Top
+---
+
+The top's stages gave the same figures as in the earlier run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - placement (early views)
+     - +29.9
+     - -48.5
+     - 88,041 um2, 80%; 11.8 min at 10 threads beside the slice's route
+   * - clock tree (routed views)
+     -
+     -
+     - taps 234.2 to 234.8 ps, slices' mean 513.1 ps, spine mean 520.3 ps, 346 clock delay buffers; 10.3 min
+   * - global route, after repair
+     - -1.7
+     - +9.0
+     - 89,692 um2, 82%; 36.5 min
+   * - detailed route
+     -
+     -
+     - 0 violations after seven iterations (28,649, 3,239, 2,072, 85, 6, 6, 0), 146.3 min at 10 threads
+   * - fill and extraction (flow)
+     - +40.4
+     - -49.1
+     - 89,692 um2
+
+The top's detailed route held 25 to 31 GB and the slice's ECO, reroute and second round 15 to 18 GB each, against 47 GB on the machine.
+With 2 GB left during the top's second iteration, we held the slice's side (``kill -STOP`` on its make) from the end of its reroute until the top's route had ended, 77 minutes.
+
+Where the run stands
+--------------------
+
+When this record was written, the slice's second round had ended and ``make signoff`` had gone on to the slice's views and its sign-off run, which had not finished.
+The slice's sign-off, the top's ECO rounds and sign-off, the flat timing and every project check have not run on these layouts, and ``make views`` has not run.
+With the build folder kept, ``make signoff`` goes on from its stamps (``slice_eco`` and ``slice_eco2`` are set) with the slice's sign-off beside the top's first ECO round; without it, it starts again from the slice.
