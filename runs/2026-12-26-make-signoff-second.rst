@@ -95,6 +95,17 @@ With 2 GB left during the top's second iteration, we held the slice's side (``ki
 Where the run stands
 --------------------
 
-When this record was written, the slice's second round had ended and ``make signoff`` had gone on to the slice's views and its sign-off run, which had not finished.
-The slice's sign-off, the top's ECO rounds and sign-off, the flat timing and every project check have not run on these layouts, and ``make views`` has not run.
-With the build folder kept, ``make signoff`` goes on from its stamps (``slice_eco`` and ``slice_eco2`` are set) with the slice's sign-off beside the top's first ECO round; without it, it starts again from the slice.
+The slice's sign-off run on the second round's layout (``make build/signoff_steps/signoff_slice`` in the recipe, 21 min at 5 cores) passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 276 s
+   PASS  drc          3 of 3 items passed, 1200 s
+   PASS  mutants      2 of 2 items passed, 1270 s
+   SIGNOFF PASS eat_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its timing reports give setup +10.8 ps at SS and hold +6.3 ps at FF (+9.3 ps at SS, +9.9 ps at TT), and the worst slew 0.301 ns at SS (``u_input/_5262_/A``) against 0.32 ns.
+When this record was written, ``make signoff`` had gone on to the top's GDS and ECO rounds, which had not finished.
+The top's ECO rounds and sign-off, the flat hold flavour ECO, the flat timing, every project check and ``make views`` have not run on these layouts.
+With the build folder kept, ``make signoff`` goes on from its stamps (``slice_eco``, ``slice_eco2`` and ``signoff_slice`` are set); without it, it starts again from the slice.

@@ -71,5 +71,5 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-25,top-flat-vt-ms18,eat_top,f0a8c57,flat hold flavour ECO and sign-off in full,+0.013459,,+0.005222,,0,89961,91148,make top-final-flat-vt stepped 16 launching registers L to R (flat hold into u_slice1 -2.9 to +3.1 ps); signoff run: SIGNOFF OPEN eat_top on size alone; flat timing PASS (setup +3.4 ps SS; hold +3.1 ps FF); scan flush PASS; top shift IR drop 0.231% PASS
 2026-12-26,slice-ms19,eat_slice,6fdd575 (route from 088608f),ECO reroute and sign-off in full,+0.002574,,+0.002727,,0,10227,40171,make signoff from an empty build folder on the RTL whose joins match the set: route 0 violations after 14 iterations in 92.4 min at 6 threads; ECO router stopped at 20 iterations with 1284 violations and the reroute ended with 0; figures of the signoff run in full (started by hand with the recipe's target): SIGNOFF FAIL on electrical alone, 12 pins of one u_input net at up to 0.360 ns against 0.32 ns at SS; power 32.7 mW
 2026-12-26,top-route-ms19,eat_top,6fdd575,detailed route and fill,+0.04039,,-0.04906,,0,89692,74951,placed against the slice's views of its global route and its tree balanced to the routed slice's views (taps 234.2 to 234.8 ps); route 0 violations after 7 iterations in 115.4 min at 12 threads; ECO rounds begun
-2026-12-26,slice-ms20,eat_slice,"6221bbe (ECO script of da13ce1, second round of 79c51b8)",second ECO round,+0.01077,0,+0.00645,,0,10230,40213,"make signoff from an empty build folder at 5 threads for the slice: route 0 violations after 14 iterations in 88.8 min (same counts as slice-ms19); ECO 1041 violations at its 20-iteration limit with the routed nets' non-default rules dropped; reroute 0 violations after 9 iterations; 10 pins of u_input/net7325 over the slew limit (344 ps); second ECO round split that net behind a buffer (6 of 12 loads) and added 41 hold buffers, route 0 violations after 7 iterations in 31.8 min, no pin over the slew limit on the flow's extraction; sign-off not finished"
+2026-12-26,slice-ms20,eat_slice,"6221bbe (ECO script of da13ce1, second round of 79c51b8)",second ECO round and sign-off in full,+0.01077,0,+0.00645,,0,10230,40213,"make signoff from an empty build folder at 5 threads for the slice: route 0 violations after 14 iterations in 88.8 min (same counts as slice-ms19); ECO 1041 violations at its 20-iteration limit with the routed nets' non-default rules dropped; reroute 0 violations after 9 iterations; 10 pins of u_input/net7325 over the slew limit (344 ps); second ECO round split that net behind a buffer (6 of 12 loads) and added 41 hold buffers, route 0 violations after 7 iterations in 31.8 min, no pin over the slew limit on the flow's extraction; signoff run: SIGNOFF PASS eat_slice (setup +10.8 ps SS, hold +6.3 ps FF, worst slew 0.301 ns)"
 2026-12-26,top-route-ms20,eat_top,6221bbe,detailed route and fill,+0.04039,0,-0.04906,,0,89692,74951,make signoff from an empty build folder at 10 threads: every figure as in top-route-ms19; route 0 violations after 7 iterations in 146.3 min; ECO rounds not begun
