@@ -65,9 +65,27 @@ signoff:
 	@test -e $(STEPS)/signoff_slice || { echo "the slice's sign-off failed (build/signoff/eat_slice)"; exit 1; }
 	$(MAKE) $(STEPS)/top_flat_vt
 	$(MAKE) $(STEPS)/signoff_top
-	$(MAKE) flat-timing clock-tree scan-shift xcheck-layout ir-drop-shift ir-drop-shift-top
-	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_slice/final.odb
-	$(MAKE) cell-shares CELL_SHARES_DB=$(BUILD)/eat_top/final.odb
+	$(MAKE) -j4 -k layout-checks
+
+# The project's checks of both signed-off layouts run side by side, and each goes on when another fails. Flat timing
+# and the tree report run one after the other at THREADS threads; the scan flush takes one thread and the drop runs
+# IR_SHIFT_THREADS, the top's after the slice's, whose shift power it reads.
+.PHONY: layout-checks layout-checks-timing layout-checks-drop layout-checks-cells
+layout-checks: layout-checks-timing scan-shift xcheck-layout layout-checks-drop layout-checks-cells
+
+layout-checks-timing:
+	$(MAKE) -k flat-timing clock-tree
+
+layout-checks-drop:
+	$(MAKE) ir-drop-shift
+	$(MAKE) ir-drop-shift-top
+
+layout-checks-cells:
+	@failed=0; \
+	for level in eat_slice eat_top; do \
+		$(MAKE) --no-print-directory cell-shares CELL_SHARES_DB=$(BUILD)/$$level/final.odb || failed=1; \
+	done; \
+	exit $$failed
 
 signoff-slice-route:
 	$(MAKE) slice-final slice-routed-views THREADS=$(SLICE_THREADS)
@@ -160,7 +178,7 @@ VIEWS := $(BUILD)/views
 SLICE_VIEW_SIGNOFF ?= $(BUILD)/signoff/eat_slice
 
 views: signoff
-	$(MAKE) views-files
+	$(MAKE) -j3 views-files
 
 views-files: top-views views-sdc
 	cp $(BUILD)/eat_top/final.gds $(BUILD)/eat_slice/final.gds $(VIEWS)/
