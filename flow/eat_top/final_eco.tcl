@@ -123,6 +123,14 @@ foreach entry $arrivals {
 }
 utl::info FLW 75 "$skew_fixes delay buffers ahead of early spine registers"
 
+# PARASITICS FOR THE REPAIRS
+# The repairs estimate the nets that they change on placement and keep sign-off's extraction for the rest. Without
+# a placement estimate in the session, as in a round that inserts no clock buffers above, repair_design reported
+# EST-0027 and the setup repair then stopped on a segmentation fault in the global router's callback of its first
+# flavour swap (grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster).
+estimate_parasitics -placement
+eco_read_parasitics $::env(BUILD_DIR)/final.spef
+
 # REPAIR IN FUNC
 # A round on a database that an earlier round routed keeps the nets that it did not touch, and estimates the rest.
 # After the first round, with half these slew and cap margins and 5 ps of setup margin, the routed wires of its repair
