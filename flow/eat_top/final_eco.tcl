@@ -123,13 +123,17 @@ foreach entry $arrivals {
 }
 utl::info FLW 75 "$skew_fixes delay buffers ahead of early spine registers"
 
-# PARASITICS FOR THE REPAIRS
-# The repairs estimate the nets that they change on placement and keep sign-off's extraction for the rest. Without
-# a placement estimate in the session, as in a round that inserts no clock buffers above, repair_design reported
-# EST-0027 and the setup repair then stopped on a segmentation fault in the global router's callback of its first
-# flavour swap (grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster).
+# PARASITICS AND ROUTER FOR THE REPAIRS
+# The repairs estimate the nets that they change on placement and keep sign-off's extraction for the rest. They
+# report each cell that they swap to the global router, which must know every net by then: in a round that inserted no
+# clock buffers above, the setup repair stopped with a segmentation fault in the router's callback of its first flavour
+# swap (grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster). Opening and closing incremental global routing
+# here, with nothing changed, lets the same repair run (+12.1 ps from -8.5 ps in a trial on that round's database).
+# The repairs themselves run with it closed, for the reason given with GRT-0703 in flow/common/eco.tcl.
 estimate_parasitics -placement
 eco_read_parasitics $::env(BUILD_DIR)/final.spef
+global_route -start_incremental
+global_route -end_incremental
 
 # REPAIR IN FUNC
 # A round on a database that an earlier round routed keeps the nets that it did not touch, and estimates the rest.
