@@ -92,6 +92,30 @@ The top's stages gave the same figures as in the earlier run.
 The top's detailed route held 25 to 31 GB and the slice's ECO, reroute and second round 15 to 18 GB each, against 47 GB on the machine.
 With 2 GB left during the top's second iteration, we held the slice's side (``kill -STOP`` on its make) from the end of its reroute until the top's route had ended, 77 minutes.
 
+Top ECO rounds
+--------------
+
+The recipe went on at the top's GDS and ECO rounds in a new session, with the build folder kept (the log of its first start ends at the first extraction of the top).
+Each round timed the top on a ``signoff run --only parasitics`` extraction of the database in front of it (``build/signoff/eat_top_eco`` to ``eat_top_eco5``, about 7 minutes each at 10 cores).
+
+- First ECO round: from setup -24.4 ps and hold -7.9 ps on sign-off's extraction, 15 delay buffers ahead of the APB tree (its mean from 103.2 to 488.7 ps against 500.3 ps at the core registers beside the bridge), 6 delay buffers ahead of early spine registers, 86 cells resized for slew, 69 for setup (60 of them flavour swaps), 157 hold buffers in func and 68 in shift; 428 cells added, resized or moved and 863 nets routed again, 0 violations after seven iterations (6,062, 299, 129, 3, 1, 1, 0). The flow's extraction then gave setup -8.9 ps and hold +5.2 ps.
+- Second ECO round: its first two starts stopped with a segmentation fault in the global router's callback (``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster``) at the setup repair's first flavour swap. That round inserted no clock buffers, where the first had inserted 21 with ``insert_buffer``; we take it that those calls had loaded the router's netlist, which the callback needs, but did not trace it in the source. A placement estimate before the repairs did not help; opening and closing incremental global routing before them did, in a trial on the same database (setup from -8.5 to +12.1 ps), and ``flow/eat_top/final_eco.tcl`` now does so (``18e332a``). With it, the round resized 2 cells for slew, swapped 10 flavours for setup and added 12 hold buffers; 24 cells and 53 nets, 0 violations after four iterations (377, 29, 6, 0); setup +11.6 ps and hold +6.1 ps on the flow's extraction.
+- Flavour round: 56 flavour swaps for setup, from -7.9 ps on sign-off's extraction to +5.0 ps, hold +6.1 ps; no driver swapped for slew, since the two input pins over the limit (``input150/A``, ``input181/A``) are driven by ports.
+- Port reroute: 11 input port wires routed again on M6 from guides of their own, 0 violations after two iterations (22, 0); their slew fell from 288.7 to 333.7 ps to 86.4 to 97.8 ps on the flow's extraction, and the top's hold to -17.3 ps, with setup +9.4 ps.
+- Second flavour round: 13 steps to slower flavours for hold (six input port buffers from L to R, the registers behind them, two AO21 from SL to R), taking hold on sign-off's extraction from -15.7 ps to -5.9 ps; no wire changed.
+- Hold round: 5 hold buffers on the 7 endpoints below 6 ps, 10 nets routed again, 0 violations after three iterations (161, 4, 0), 55 minutes in all at 10 threads; setup +11.6 ps and hold +6.0 ps on the flow's extraction, 89,720 um2 (82%).
+
+Slice checks run beside the top's rounds
+----------------------------------------
+
+With the slice signed off, its own project checks and hand-off SDCs ran by hand in the clone while the top's rounds went on:
+
+- ``make cell-shares CELL_SHARES_DB=build/eat_slice/final.odb``: PASS, SLVT 24.5% (9,841 of 40,212 cells, at most 25%), hold-buffer area 4.1% (3,180 buffers, 231.82 of 5,641.18 um2, below 10%); utilisation 58.0% against the 54% target (a note, not a limit of the script).
+- ``make ir-drop-shift``: PASS, 0.037% on VDD and 0.053% on VSS at 6.66 mW in shift (5.66 mW of cells, 1.00 mW of SRAM loads), against 1%; 8.1 minutes.
+- ``make build/views/eat_slice.sdc build/views/eat_slice_shift.sdc``: both stand-alone SDCs read in sta on the layout's netlist and SS extraction (``HAND-OFF SDC PASS``); the mean arrival of ``clk`` at the slice's registers is 315.8 ps at SS, 237.7 ps at TT and 195.3 ps at FF; 6.1 minutes.
+
+The recipe runs all of these again after the top's sign-off, side by side with the flat timing (``make layout-checks``, from ``07cdee5``).
+
 Where the run stands
 --------------------
 
@@ -106,6 +130,8 @@ The slice's sign-off run on the second round's layout (``make build/signoff_step
    SIGNOFF PASS eat_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Its timing reports give setup +10.8 ps at SS and hold +6.3 ps at FF (+9.3 ps at SS, +9.9 ps at TT), and the worst slew 0.301 ns at SS (``u_input/_5262_/A``) against 0.32 ns.
-When this record was written, ``make signoff`` had gone on to the top's GDS and ECO rounds, which had not finished.
-The top's ECO rounds and sign-off, the flat hold flavour ECO, the flat timing, every project check and ``make views`` have not run on these layouts.
-With the build folder kept, ``make signoff`` goes on from its stamps (``slice_eco``, ``slice_eco2`` and ``signoff_slice`` are set); without it, it starts again from the slice.
+The picture of this slice (``runs/eat_slice_route_eco2.png``) was made with ``make build/eat_slice/eat_slice_route.png`` in the clone.
+
+When this record was last written, ``make signoff`` had ended the top's rounds (stamps up to ``top_hold``) and begun the extraction for the flat hold flavour ECO (``build/signoff/eat_top_eco6``).
+The flat hold flavour ECO, the top's sign-off, the flat timing, the project checks that need the top and ``make views`` have not run on these layouts.
+With the build folder kept, ``make signoff`` goes on from its stamps; without it, it starts again from the slice.
