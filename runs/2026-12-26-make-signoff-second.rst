@@ -132,6 +132,7 @@ The slice's sign-off run on the second round's layout (``make build/signoff_step
 Its timing reports give setup +10.8 ps at SS and hold +6.3 ps at FF (+9.3 ps at SS, +9.9 ps at TT), and the worst slew 0.301 ns at SS (``u_input/_5262_/A``) against 0.32 ns.
 The picture of this slice (``runs/eat_slice_route_eco2.png``) was made with ``make build/eat_slice/eat_slice_route.png`` in the clone.
 
-When this record was last written, ``make signoff`` had ended the top's rounds (stamps up to ``top_hold``) and begun the extraction for the flat hold flavour ECO (``build/signoff/eat_top_eco6``).
-The flat hold flavour ECO, the top's sign-off, the flat timing, the project checks that need the top and ``make views`` have not run on these layouts.
+The flat hold flavour ECO (``make top-final-flat-vt`` on the extraction in ``build/signoff/eat_top_eco6``) stepped 6 launching registers to a slower flavour, with no wire changed; the worst hold into a slice in the flat timing was then 3.2 ps at FF in func and in shift, and its setup check passed (``FLAT VT CHECK PASS: 6 stepped registers meet setup in func at slow``).
+When this record was last written, the recipe's sign-off run of the top (``build/signoff/eat_top``) had begun, with design and bench passed, and the session's stop was about to end it.
+The top's sign-off, the flat timing, the project checks that need the top and ``make views`` have not run on these layouts.
 With the build folder kept, ``make signoff`` goes on from its stamps; without it, it starts again from the slice.
