@@ -181,7 +181,8 @@ views: signoff
 	$(MAKE) -j3 views-files
 
 views-files: top-views views-sdc
-	cp $(BUILD)/eat_top/final.gds $(BUILD)/eat_slice/final.gds $(VIEWS)/
+	cp $(BUILD)/eat_top/final.gds $(VIEWS)/eat_top.gds
+	cp $(BUILD)/eat_slice/final.gds $(VIEWS)/eat_slice.gds
 	cp $(BUILD)/eat_slice/eat_slice.lef $(BUILD)/eat_slice/eat_slice_*.lib $(VIEWS)/
 	cp $(TOP_BUILD)/eat_top.lef $(TOP_BUILD)/eat_top_slow.lib $(TOP_BUILD)/eat_top_typical.lib $(TOP_BUILD)/eat_top_fast.lib \
 	  $(VIEWS)/

@@ -134,7 +134,7 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - ``eat_top`` with the four slices and all 14 SRAM abstracts merged, as routed
+     - ``eat_top.gds``, ``eat_top`` with the four slices and all 14 SRAM abstracts merged, as routed; ``eat_slice.gds``, the slice alone
    * - LEF
      - abstract of ``eat_top``: outline, signal pins on their edges on M4 to M7, obstructions on M1 to M9, supply pins on the M9 straps (with short M8 and M9 pins where the straps meet the die edge); the slice's abstract as well
    * - Liberty
