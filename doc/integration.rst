@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``eat_top`` is a hard block of 336.42 um square for one PCIe Gen5 x8 root port of the hub, and the hub places four of them.
+``eat_top`` is a hard block of 335.34 um square for one PCIe Gen5 x8 root port of the hub, and the hub places four of them.
 It has one core clock, one APB clock, two active-low resets and four interfaces, one on each edge.
 What the block does at its ports is given in :doc:`interface`, and how it is built in :doc:`specification`.
 This note gives what the hub must provide.
@@ -29,6 +29,34 @@ Clocks
 In ``shift`` both clocks must come from one tester source, and their pins must stay within 4 ns of each other, which the lock-up latches between the two clocks' flops tolerate.
 The port budgets below count from the mean clock arrival at the block's registers, so the hub balances its clock to that arrival.
 ``clock_arrival.txt`` among the hand-off views gives that arrival for ``clk`` and ``pclk`` at each corner, measured on the signed-off layout.
+On the layouts of ``runs/2026-12-27-make-views.rst``, it is, in ps, with the SDC's clock driver counted and no derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``eat_top``
+     - ``clk``
+     - 470.6
+     - 356.4
+     - 292.9
+   * - ``eat_top``
+     - ``pclk``
+     - 468.9
+     - 343.2
+     - 269.6
+   * - ``eat_slice``
+     - ``clk``
+     - 315.8
+     - 237.7
+     - 195.3
+
+The slice's figures count from its own clock pin; they serve only a user of the slice alone, since in ``eat_top`` the H-tree drives it.
 
 Resets
 ------

@@ -499,7 +499,7 @@ Its clock-to-output and wire must exceed those 90 ps plus the flop's hold time, 
 Floorplan
 ---------
 
-The die is 336.42 um square, as placed by ``flow/eat_top/floorplan.tcl`` from the outline of the routed slice (122.256 x 146.88 um).
+The die is 335.34 um square, as placed by ``flow/eat_top/floorplan.tcl`` from the outline of the routed slice (121.824 x 146.88 um).
 Slices sit in the four quadrants and the spine runs north to south between them:
 
 .. list-table::
@@ -510,26 +510,26 @@ Slices sit in the four quadrants and the spine runs north to south between them:
      - Size (um)
      - Placement
    * - ``u_slice0`` (NW, R0)
-     - 122.3 x 146.9
-     - origin (2.2, 174.1)
+     - 121.8 x 146.9
+     - origin (2.2, 173.6)
    * - ``u_slice1`` (NE, MY)
-     - 122.3 x 146.9
-     - origin (212.0, 174.1)
+     - 121.8 x 146.9
+     - origin (211.4, 173.6)
    * - ``u_slice2`` (SW, MX)
-     - 122.3 x 146.9
-     - origin (2.2, 15.4)
+     - 121.8 x 146.9
+     - origin (2.2, 14.9)
    * - ``u_slice3`` (SE, R180)
-     - 122.3 x 146.9
-     - origin (212.0, 15.4)
+     - 121.8 x 146.9
+     - origin (211.4, 14.9)
    * - spine
-     - 87.6 x 336.4
+     - 87.4 x 335.3
      - walk port registers, walk queue and walk cache at the north end, ingress and egress at mid height, APB, synchronisers and the clock entry at the south end
    * - channels
-     - 122.3 x 11.8, two
+     - 121.8 x 11.8, two
      - plain channels between the slice pairs, no cells
 
 The width is two slices, the spine and two edge margins of 2.2 um.
-The height is two slices, a channel and a strip of 15.4 um along the north and south edges for the north and south pins and their registers.
+The height is two slices, a channel and a strip of 14.9 um along the north and south edges for the north and south pins and their registers.
 The plan's die of 292 um assumed slices of 115 x 140 um, a spine of 62 um and a top of about 15,000 cells.
 
 Slice area
@@ -556,7 +556,7 @@ Inside the slice (described in the master, as placed for ``u_slice0``, with the 
 
 The data ports sit at the end of the edge nearest the die's centre line in every copy, near ingress and egress at mid height, and leave the north and south ends of the spine to the walk cache and the APB block.
 
-The two walk-cache macros stand back to back on the spine's centre line at its north end (from y = 238.9 um), their pin edges facing the logic on either side, because the slices' data ports take the lower part of every spine-facing edge.
+The two walk-cache macros stand back to back on the spine's centre line at its north end (from y = 238.4 um), their pin edges facing the logic on either side, because the slices' data ports take the lower part of every spine-facing edge.
 
 Pins
 ~~~~
@@ -600,7 +600,7 @@ Clocking
 --------
 
 ``clk`` enters on the south edge under the spine.
-A scripted trunk runs up the spine's centre line to the die centre (146, 146), and an H-tree on M6 and M7 ends in four taps at the slices' clock pins, at mid height of each slice's spine-facing edge.
+A scripted trunk runs up the spine's centre line to the die centre (167.7, 167.7), and an H-tree on M6 and M7 ends in four taps at the slices' clock pins, at mid height of each slice's spine-facing edge.
 Each slice builds its own tree from its clock pin, with the SRAM clock pins on the register tree.
 The spine's registers hang on a tree of their own from the die centre, delayed to the slices' mean insertion.
 

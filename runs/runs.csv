@@ -74,3 +74,4 @@ date,run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count
 2026-12-26,slice-ms20,eat_slice,"6221bbe (ECO script of da13ce1, second round of 79c51b8)",second ECO round and sign-off in full,+0.01077,0,+0.00645,,0,10230,40213,"make signoff from an empty build folder at 5 threads for the slice: route 0 violations after 14 iterations in 88.8 min (same counts as slice-ms19); ECO 1041 violations at its 20-iteration limit with the routed nets' non-default rules dropped; reroute 0 violations after 9 iterations; 10 pins of u_input/net7325 over the slew limit (344 ps); second ECO round split that net behind a buffer (6 of 12 loads) and added 41 hold buffers, route 0 violations after 7 iterations in 31.8 min, no pin over the slew limit on the flow's extraction; signoff run: SIGNOFF PASS eat_slice (setup +10.8 ps SS, hold +6.3 ps FF, worst slew 0.301 ns)"
 2026-12-26,top-route-ms20,eat_top,6221bbe,detailed route and fill,+0.04039,0,-0.04906,,0,89692,74951,make signoff from an empty build folder at 10 threads: every figure as in top-route-ms19; route 0 violations after 7 iterations in 146.3 min; ECO rounds not begun
 2026-12-27,top-eco-ms20,eat_top,"ac1d360 (first round), 18e332a (second round on)",ECO rounds and flat hold flavour ECO,+0.01157,,+0.00601,,0,89720,,"make signoff from an empty build folder, top rounds at 10 threads on sign-off's extraction of each result: first round 428 cells and 863 nets, second round 24 cells and 53 nets after its script opened and closed incremental global routing before the repairs (two starts had stopped on a segmentation fault in addDirtyNet), 56 flavour swaps, 11 port wires rerouted, 13 flavour steps for hold, 5 hold buffers; every route 0 violations; figures on the flow's extraction after the hold round; flat hold flavour ECO stepped 6 registers (flat hold into a slice 3.2 ps FF); sign-off not finished"
+2026-12-27,top-signoff-ms20,eat_top,"24d7a42 (flow of 18e332a)",sign-off and project checks,+0.01084,0,+0.00601,,0,89720,74945,"signoff run at 10 cores in 53 min: SIGNOFF OPEN eat_top on size alone (29 passed), setup +10.8 ps SS at an output, hold +6.0 ps FF, worst slew 0.300 ns, IR drop 1.20% (estimate), drc clean in the judged windows; make layout-checks in 39 min, all PASS: flat timing setup +6.8 ps SS, hold into a slice +3.2 ps FF; clock tree taps 5.7 ps, skew 87.2 ps, insertion 539.5 ps SS; 32 chains of 1543 to 1545 flops; reset check; shift drop 0.219%; SLVT 18.8%, hold-buffer area 3.6%; slice sinks up to 316.8 ps behind the tap against the 300 ps budget; make views stopped at the GDS copy (two files named final.gds) and ran again after 344fc46"
