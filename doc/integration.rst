@@ -134,7 +134,7 @@ The IOMMU side must keep these rules:
 Scan
 ----
 
-There are 32 chains from ``scan_in[i]`` to ``scan_out[i]``, each about 1,600 flops long at the first estimate and within 10% of each other.
+There are 32 chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,543 to 1,545 flops each in the layouts of ``runs/2026-12-27-make-views.rst`` (49,399 in all); the limit is 10% between chains.
 The exact lengths and each chain's inversion parity come with the scan netlist.
 
 - Hold ``scan_en`` low in ``func``. It also enables every clock gate during shift.
@@ -166,7 +166,7 @@ Hand-off views
    * - LEF
      - abstract of ``eat_top``: outline, signal pins on their edges on M4 to M7, obstructions on M1 to M9, supply pins on the M9 straps (with short M8 and M9 pins where the straps meet the die edge); the slice's abstract as well
    * - Liberty
-     - one view of ``eat_top`` and one of ``eat_slice`` for each corner (SS, TT, FF), each written in a session with that corner alone, from an SDC without ``set_driving_cell``, on the extraction of that corner
+     - one view of ``eat_top`` and one of ``eat_slice`` for each corner (SS, TT, FF), each written in a session with that corner alone, from an SDC without ``set_driving_cell``, on the extraction of that corner; the walk cache's ``fakeram_256x128`` has only a typical view, so any timing through it is an estimate
    * - netlist
      - Verilog of ``eat_top`` and ``eat_slice`` after routing, with scan
    * - SPEF

@@ -63,7 +63,9 @@ Views
 
 ``make views-files`` wrote the top's LEF (335.34 um square, 1,012 signal pins on M4 to M7, VDD on 26 and VSS on 27 M9 straps) and its three Liberty views, each in a session of its own corner, and the four stand-alone SDCs, each read again in sta on its level's netlist and SS extraction (``HAND-OFF SDC PASS``).
 It then stopped at its first copy: ``cp build/eat_top/final.gds build/eat_slice/final.gds build/views/`` gave ``cp: will not overwrite just-created 'build/views/final.gds'``, since both files are named ``final.gds``.
-The recipe now copies them as ``eat_top.gds`` and ``eat_slice.gds`` (``344fc46``), and ``make views`` ran again from there.
+The recipe now copies them as ``eat_top.gds`` and ``eat_slice.gds`` (``344fc46``), and we ran ``make views THREADS=8 SLICE_THREADS=5 SIGNOFF_CORES=10`` again on that commit (63 minutes, beside the top's record run below).
+Every stamp stood, so it ran the layout checks again, with the same figures and verdicts, and then ``make views-files``, which found the views and SDCs up to date and copied the rest: ``build/views`` holds ``eat_top.gds`` and ``eat_slice.gds``, the LEF and three Liberty views of each level, both routed netlists, the SS, TT and FF extractions of each level, the four SDCs and ``clock_arrival.txt``.
+The top's Liberty views differ by corner as they should (clock to ``out_data[48]`` from 953 ps at SS to 739 ps at TT and 615 ps at FF, first table entry).
 
 The mean clock arrivals at the registers (``build/views/clock_arrival.txt``), which the integration notes give:
 
@@ -73,6 +75,12 @@ The mean clock arrivals at the registers (``build/views/clock_arrival.txt``), wh
    eat_top    clk       470.6   356.4   292.9
    eat_top    pclk      468.9   343.2   269.6
    eat_slice  clk       315.8   237.7   195.3
+
+Recorded figures
+----------------
+
+With the sign-off runs on their final layouts, we ran each once more with ``--record`` in folders of their own, so that ``runs/signoff.csv`` holds these layouts' figures: ``signoff run signoff/eat_slice.toml -j 5 --record --out build/signoff/eat_slice_record`` (24 minutes beside the top's checks) ended ``SIGNOFF PASS eat_slice``, and ``signoff run signoff/eat_top.toml -j 6 --record --out build/signoff/eat_top_record`` (87 minutes beside ``make views``, with drc the last to end) ended ``SIGNOFF OPEN eat_top`` on size alone, each with the figures above.
+The earlier figures in that file came from the layouts of the RTL before the join change, and the record check had passed on them within its 2%.
 
 Floorplan
 ---------
