@@ -42,7 +42,7 @@ First review
      - The hashes folded only the VPN, so four guests at one virtual page ran at half rate on one slice, and eight thrashed one set.
      - medium
      - The slice, set and walk-cache hashes fold the RID and guest PASID as well.
-     - ``+test=stalled``, many guests at one virtual page at full rate, one command every two cycles
+     - ``+test=stalled``, many guests at one virtual page, 12 in each slice, at full rate, one command every two cycles
    * - R6
      - A response writes the walk cache and is queued in a slice at cycle t, an invalidation clears everything at t+1, and the slice writes the revoked page at t+2.
      - high

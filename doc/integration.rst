@@ -71,7 +71,7 @@ Each enters a synchroniser inside the block.
 - Reset the IOMMU's walk port for this block whenever ``rst_n`` is asserted. The block drops every walk in flight at a core reset and must never see a response to a walk issued before it, because a new walk may reuse the same tag.
 - Reset the ingress sender with ``rst_n`` as well. A sender that finishes a command across a core reset sends its second beat as the block's first beat after reset, which the block processes as a first beat and counts as a framing error.
 
-``presetn`` alone leaves translation running. ``rst_n`` alone makes an APB access complete with ``pslverr`` when it is in progress or starts between the third rising edge of ``pclk`` after ``rst_n`` falls and the sixth after it rises.
+``presetn`` alone leaves translation running. ``rst_n`` alone makes an APB access complete with ``pslverr`` when it is in progress or starts between the third rising edge of ``pclk`` after ``rst_n`` falls and the fifth or sixth after it rises.
 
 Port budgets
 ------------

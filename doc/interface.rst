@@ -323,7 +323,7 @@ Hold ``rst_n`` low for at least eight rising edges of ``clk`` and three of ``pcl
 - ``in_ready``, ``walk_req_valid`` and ``walk_rsp_ready`` are low during reset.
 - ``out_valid`` is low during reset, except that a second egress beat owed for a first beat already taken stays valid, with its data, until it is taken.
 - Every command inside the block is lost, every walk in flight is dropped, the caches are empty and the registers return to their reset values.
-- The APB side treats the core as in reset from the third rising edge of ``pclk`` after ``rst_n`` falls until the sixth after it rises. An APB access in progress or started in that time completes with ``pslverr`` high and no effect.
+- The APB side treats the core as in reset from the third rising edge of ``pclk`` after ``rst_n`` falls until the fifth or sixth after it rises. An APB access in progress or started in that time completes with ``pslverr`` high and no effect.
 - An APB access held across a short core reset is never performed after it.
 
 ``presetn`` alone:
@@ -332,6 +332,6 @@ Hold ``rst_n`` low for at least eight rising edges of ``clk`` and three of ``pcl
 - An access that had already been passed to the core domain is still performed there.
 - Translation goes on, and the registers keep their values otherwise.
 
-Both together, as at power-on: everything above, and the owed second egress beat is dropped too, so the receiver sees no beat until a new command starts.
+Both together, as at power-on: everything above, and the owed second egress beat is dropped too, so the receiver sees no beat until a new command starts. An APB access that starts while the APB side is in its own reset is taken when that reset ends, and fails only if the APB side then treats the core as in reset.
 
-In the first cycle in which ``in_ready`` or ``walk_rsp_ready`` is high after a reset, a transfer is taken normally, and the first APB access after ``presetn`` rises is performed normally.
+In the first cycle in which ``in_ready`` or ``walk_rsp_ready`` is high after a reset, a transfer is taken normally, and the first APB access after ``presetn`` rises is performed normally, unless the APB side then treats the core as in reset.

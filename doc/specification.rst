@@ -194,7 +194,7 @@ We size the FIFOs as a queue:
 
 A cycle count of the ingress under these rules (a first beat enters only if the free count registered at the previous edge has room for four quarters) gives the figures below, each over 600,000 commands.
 ``python3 model/eat_model.py --ingress`` reproduces them.
-The RTL does slightly better, because a full FIFO takes a new first beat into the head's entry once the head's quarter 1 has left, and the new second beat follows no earlier than the edge that reads quarter 3.
+The RTL's ingress does slightly better, because a full FIFO takes a new first beat into the head's entry once the head's quarter 1 has left, and the new second beat follows no earlier than the edge that reads quarter 3.
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +230,11 @@ The argument holds only while a slice with a backlog drains at its link rate, an
 With plain round-robin a slice with a full FIFO received one egress slot in eight cycles whenever the other three had results, its two result credits waited in the merge buffer and its link stood idle.
 The workload run then measured 2.017 cycles per command, and 2.010 with the result credit spent in the cycle it arrives.
 With the egress order below it measures 2.00 at each of 40 seeds.
-The run with 48 guests on one virtual page (800 commands) averages 2.0006 over 40 seeds and reaches 2.005 at two of them (at most 2.008), in bursts to one slice that fill its FIFO while its link runs at full rate.
-With a depth of 5 the same run averages 2.0001 and stays below 2.005 at every seed, at the cost of 2,380 flops.
+The run with 48 guests on one virtual page, 12 in each slice (800 commands), averages 2.0006 over 40 seeds and reaches 2.005 at two of them (at most 2.008), in bursts to one slice that fill its FIFO while its link runs at full rate.
+With a depth of 5 the same run averages 2.0001 over 40 seeds, at the cost of 2,380 flops.
 
 We set ``INGRESS_DEPTH`` = 5.
-The loss is then about 0.006% (one cycle in 9,000 commands), and a run of 2,000 random commands measures 2.000 or 2.001.
+The queue model then loses about 0.006% (one cycle in 9,000 commands). The RTL loses about one cycle in 2,000 commands (2.0005 cycles per command) once backlogs have built up in the ingress FIFOs, and most runs of 2,000 commands from empty FIFOs measure 2.000 or 2.001.
 At a depth of 4, 31% of 1,000 such runs lost no cycle, 97% measured below 2.005 and the worst 2.009, so the workload run would sit on its bound.
 The extra command of depth costs 2,380 flops and about 7,700 cells at the top, which the size section accounts for.
 The workload run measures ``cycles_per_command`` as the cycles from the first accepted header to the last, divided by the commands between them, with ``in_valid`` and ``out_ready`` held high.

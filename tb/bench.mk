@@ -22,6 +22,13 @@ bench: $(BENCH_MODEL)
 	done; \
 	exit $$failed
 
+# The sustained rate: the workload run made long enough for the ingress FIFOs' backlogs to build up.
+.PHONY: bench-sustained
+bench-sustained: $(BENCH_MODEL)
+	$(BENCH_MODEL) +test=workload +commands=120000 +period_ns=1.0 > $(BENCH_BUILD)/sustained.log 2>&1; \
+	grep -E '^(FIGURE|NOTE|BENCH)' $(BENCH_BUILD)/sustained.log; \
+	grep -q '^BENCH PASS' $(BENCH_BUILD)/sustained.log
+
 $(BENCH_MODEL): rtl/top.f rtl/slice.f tb/bench.f $(BENCH_SOURCES)
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module eat_tb \

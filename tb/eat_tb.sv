@@ -512,6 +512,9 @@ module eat_tb;
   endtask
 
   // WORKLOAD
+  // +commands=N lengthens the measured part of the run, so that it gives the sustained rate once the ingress
+  // FIFOs' backlogs have built up; the default is the short run from empty FIFOs.
+  int unsigned workload_commands = 2400;
 
   task automatic test_workload();
     page_t       pages [$];
@@ -532,17 +535,20 @@ module eat_tb;
 
     for (int i = 0; i < 64; i++)
       void'(send(pages[below(64)], 6'(below(64))));
-    count = 2400;
+    count = workload_commands;
+    if (count < 2)
+      fail($sformatf("a workload of %0d commands gives no rate", count));
     for (int i = 0; i < count; i++) begin
       last = send(pages[below(64)], 6'(below(64)));
       if (i == 0)
         first = last;
     end
-    drain();
+    // The commands are queued for the driver, so a longer run gets the drain's time for its own length as well.
+    drain(count > 2400 ? 30000 + 4 * count : 30000);
 
     measured = rate(first, last, count);
     $display("FIGURE cycles_per_command %0.2f", measured);
-    $display("NOTE %0d commands at %0.4f cycles per command", count, measured);
+    $display("NOTE %0d commands at %0.5f cycles per command", count, measured);
     if (hundredths(measured) > 200)
       fail($sformatf("workload ran at %0.3f cycles per command, above 2.00", measured));
     if (u_iommu.walks != walks_before)
@@ -3019,6 +3025,8 @@ module eat_tb;
   endtask
 
   initial begin
+    if ($value$plusargs("commands=%d", workload_commands) && workload_commands > 2400)
+      watchdog_ns += 10.0 * (workload_commands - 2400);
     #(watchdog_ns);
     $display("%0t ERROR: watchdog expired in test %s", $time, test_name);
     $display("BENCH FAIL (watchdog)");
